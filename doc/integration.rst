@@ -22,7 +22,9 @@ Resets
 The ``clk`` and ``axi_clk`` domains are reset synchronously, so their clocks
 must run while ``rst_n`` and ``axi_rst_n`` are low. Each reset must be low at
 two consecutive rising edges of its own clock. ``trst_n`` needs a low time of
-5 ns and no ``tck``. The channel controller sequences the block as follows.
+5 ns and no ``tck``. ``trst_n`` is asynchronous to ``tck``, so ``tms`` must be
+held high, or ``tck`` stopped, while it rises. The channel controller
+sequences the block as follows.
 
 #. Hold ``rst_n`` and ``axi_rst_n`` low with both clocks running, and hold
    ``trst_n`` low at power-up.
@@ -56,6 +58,12 @@ top chains. ``scan_out[9p+k]`` carries chain k of partition p and
 partitions give equal responses to one stimulus, so a partition whose response
 differs is named by its own pins. The chain lengths and orders are given in the
 scan chain description that comes with the hand-off views.
+
+Every partition chain ends on a lockup latch that is open while ``clk`` is
+low, so its ``scan_out`` pin changes half a period after the rising edge.
+``scan_out`` must be strobed only while shifting. The constraints of the
+1.111 ns modes therefore check no setup time to ``scan_out``, and the shift
+mode times the same paths against its 10 ns period.
 
 MBIST
 =====

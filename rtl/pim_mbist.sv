@@ -86,6 +86,7 @@ module pim_mbist
   // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1),
   // 4 down(r1,w0), 5 up(r0)
   state_t     state;
+  logic       active;
   logic [3:0] drain_count;
   logic [2:0] element;
   logic [5:0] address;
@@ -99,6 +100,7 @@ module pim_mbist
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
+      active      <= 1'b0;
       drain_count <= 4'd0;
       element     <= 3'd0;
       address     <= 6'd0;
@@ -109,6 +111,7 @@ module pim_mbist
         IDLE: begin
           if (start_edge) begin
             state       <= DRAIN;
+            active      <= 1'b1;
             drain_count <= 4'd0;
             done        <= 1'b0;
           end
@@ -155,12 +158,14 @@ module pim_mbist
         end
 
         FINISH: begin
-          state <= IDLE;
-          done  <= 1'b1;
+          state  <= IDLE;
+          active <= 1'b0;
+          done   <= 1'b1;
         end
 
         default: begin
-          state <= IDLE;
+          state  <= IDLE;
+          active <= 1'b0;
         end
       endcase
     end
@@ -178,7 +183,9 @@ module pim_mbist
   // Access to the launch register
   // --------------------------------------------------------------------------
 
-  assign busy       = state != IDLE;
+  // Busy is a register of its own, equal to state != IDLE, because it crosses
+  // into tck and the state decode can glitch on multi-bit transitions.
+  assign busy       = active;
   assign bist       = busy && state != DRAIN;
   assign bist_clear = state == CLEAR;
   assign bist_end   = state == FINAL;
