@@ -268,6 +268,14 @@ module nilgiri_pim_tb;
     logic [5:0]  entry;
   } recent_write_t;
 
+  typedef struct {
+    realtime     when;
+    int unsigned clock_edge;
+    string       where;
+    int unsigned addr;
+    logic [63:0] mask;
+  } write_record_t;
+
   // Command pins
   command_t         command_at [int unsigned];
   logic [2047:0]    column_at  [int unsigned];
@@ -671,7 +679,7 @@ module nilgiri_pim_tb;
                                   track.column_edge, latency, WRITE_LATENCY));
   endfunction
 
-  function automatic void check_write(input pim_vrf_trace_pkg::write_record_t write_record);
+  function automatic void check_write(input write_record_t write_record);
     expected_write_t record;
     longint          key;
     int              macro;
@@ -719,8 +727,8 @@ module nilgiri_pim_tb;
       end
       bist_writes[macro]++;
     end else begin
-      report_error($sformatf("unexpected VRF write in partition %0d macro %0d at edge %0d: entry %0d mask %016h",
-                             p, m, write_record.clock_edge, write_record.addr, write_record.mask));
+      report_error($sformatf("unexpected VRF write in partition %0d macro %0d at edge %0d (%.3f ns): entry %0d mask %016h",
+                             p, m, write_record.clock_edge, write_record.when, write_record.addr, write_record.mask));
     end
   endfunction
 
@@ -862,10 +870,14 @@ module nilgiri_pim_tb;
       end
       command_at.delete(edge_now);
     end
-    while (pim_vrf_trace_pkg::write_log.size() > 0) begin
-      pim_vrf_trace_pkg::write_record_t write_record;
+    while (pim_vrf_trace_pkg::write_edge.size() > 0) begin
+      write_record_t write_record;
 
-      write_record = pim_vrf_trace_pkg::write_log.pop_front();
+      write_record.when       = pim_vrf_trace_pkg::write_time.pop_front();
+      write_record.clock_edge = pim_vrf_trace_pkg::write_edge.pop_front();
+      write_record.where      = pim_vrf_trace_pkg::write_where.pop_front();
+      write_record.addr       = pim_vrf_trace_pkg::write_addr.pop_front();
+      write_record.mask       = pim_vrf_trace_pkg::write_mask.pop_front();
       if (checks_on) begin
         check_write(write_record);
       end
@@ -2082,6 +2094,7 @@ module nilgiri_pim_tb;
 
   task automatic test_tap();
     logic [63:0] data;
+    logic [3:0]  captured;
 
     load_copy_program(0, UCODE_WORDS, 0, 1'b0);
     start_traffic();
@@ -2108,6 +2121,19 @@ module nilgiri_pim_tb;
     bist_expect_idle("MBIST_STATUS after trst_n");
     tap_instruction(IR_IDCODE);
     expect_idcode("IDCODE selected again");
+
+    // Pause states
+    u_jtag.scan_dr_paused(32, 64'($urandom), data);
+    if (data[31:0] !== IDCODE) begin
+      report_error($sformatf("TAP: IDCODE %08h through Pause-DR, expected %08h", data[31:0], IDCODE));
+    end
+    u_jtag.scan_ir_paused(IR_BYPASS, captured);
+    if (captured !== 4'b0001) begin
+      report_error($sformatf("TAP: IR capture %04b through Pause-IR, expected 0001", captured));
+    end
+    expect_bypass("BYPASS loaded through Pause-IR");
+    u_jtag.scan_ir_paused(IR_IDCODE, captured);
+    expect_idcode("IDCODE loaded through Pause-IR");
 
     // Test-Logic-Reset through TMS
     tap_instruction(IR_BYPASS);

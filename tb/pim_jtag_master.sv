@@ -85,4 +85,61 @@ module pim_jtag_master
     clock(1'b0, 1'b0, ignored);
   endtask
 
+  // ==========================================================================
+  // Scans through the pause states
+  // ==========================================================================
+
+  // Shift length bits from Shift, pausing after bit break_at. The last bit
+  // leaves through Exit1, Pause and Exit2 to Update.
+  task automatic shift_with_pause(input int length, input int break_at, input logic [63:0] data_in,
+                                  output logic [63:0] data_out);
+    logic ignored;
+
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      clock(i == break_at || i == length - 1, data_in[i], data_out[i]);
+      if (i == break_at && i != length - 1) begin
+        clock(1'b0, 1'b0, ignored);
+        clock(1'b1, 1'b0, ignored);
+        clock(1'b0, 1'b0, ignored);
+      end
+    end
+    clock(1'b0, 1'b0, ignored);
+    clock(1'b1, 1'b0, ignored);
+    clock(1'b1, 1'b0, ignored);
+    update_edge = clock_edge;
+    clock(1'b0, 1'b0, ignored);
+  endtask
+
+  task automatic scan_ir_paused(input logic [3:0] instruction, output logic [3:0] captured);
+    logic        ignored;
+    logic [63:0] shifted;
+
+    clock(1'b1, 1'b0, ignored);
+    clock(1'b1, 1'b0, ignored);
+    clock(1'b0, 1'b0, ignored);
+    clock(1'b1, 1'b0, ignored);
+    clock(1'b0, 1'b0, ignored);
+    clock(1'b0, 1'b0, ignored);
+    clock(1'b1, 1'b0, ignored);
+    clock(1'b0, 1'b0, ignored);
+    shift_with_pause(4, 1, 64'(instruction), shifted);
+    captured = shifted[3:0];
+  endtask
+
+  // Capture goes straight to Exit1 and Pause, so the captured value must
+  // survive a pause before the first shift.
+  task automatic scan_dr_paused(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic ignored;
+
+    clock(1'b1, 1'b0, ignored);
+    clock(1'b0, 1'b0, ignored);
+    clock(1'b1, 1'b0, ignored);
+    clock(1'b0, 1'b0, ignored);
+    clock(1'b0, 1'b0, ignored);
+    clock(1'b1, 1'b0, ignored);
+    clock(1'b0, 1'b0, ignored);
+    shift_with_pause(length, length / 2, data_in, data_out);
+  endtask
+
 endmodule

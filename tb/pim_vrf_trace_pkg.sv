@@ -4,34 +4,30 @@
 
 package pim_vrf_trace_pkg;
 
-  typedef struct {
-    realtime     when;
-    int unsigned clock_edge;
-    string       where;
-    int unsigned addr;
-    logic [63:0] mask;
-  } write_record_t;
-
   // Fault injection
-  string         fault_macro = "";
-  int            fault_bit   = 0;
+  string       fault_macro = "";
+  int          fault_bit   = 0;
 
   // The testbench sets this at every falling edge of clk, so that a write
   // is stamped with the rising edge that performs it.
-  int unsigned   next_clock_edge = 0;
+  int unsigned next_clock_edge = 0;
 
-  write_record_t write_log[$];
+  // Write log, one entry per write in all five queues. The fields are kept
+  // in separate queues because Icarus has no unpacked structs, and the
+  // four-state simulation reads this package too.
+  realtime     write_time  [$];
+  int unsigned write_edge  [$];
+  string       write_where [$];
+  int unsigned write_addr  [$];
+  logic [63:0] write_mask  [$];
 
   function automatic void write_event(input realtime when, input string where,
                                       input int unsigned addr, input logic [63:0] mask);
-    write_record_t record;
-
-    record.when       = when;
-    record.clock_edge = next_clock_edge;
-    record.where      = where;
-    record.addr       = addr;
-    record.mask       = mask;
-    write_log.push_back(record);
+    write_time.push_back(when);
+    write_edge.push_back(next_clock_edge);
+    write_where.push_back(where);
+    write_addr.push_back(addr);
+    write_mask.push_back(mask);
   endfunction
 
 endpackage
