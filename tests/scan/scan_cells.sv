@@ -1,0 +1,24 @@
+// ============================================================================
+// scan_cells.sv  --  Clock gate models for netlist simulation
+// ============================================================================
+
+// The kit's Liberty describes its clock gates by a state table, which the
+// Liberty reader turns into no model, so they are written here.
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
