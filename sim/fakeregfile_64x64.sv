@@ -32,16 +32,36 @@ module fakeregfile_64x64 (
     instance_path = $sformatf("%m");
   end
 
-  function automatic bit path_contains(string text, string part);
-    if (part.len() == 0 || part.len() > text.len()) begin
+  // Each dot-separated part of fault_macro must appear in the path, in order.
+  // A netlist names the macro by a flattened path (u_u_slice2.u_bank.u_macro
+  // under u_partition5), which the parts still match.
+  function automatic bit path_contains(string text, string pattern);
+    string part;
+    int    start;
+    int    from;
+    int    found;
+    if (pattern.len() == 0) begin
       return 1'b0;
     end
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+    start = 0;
+    from  = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == 8'h2e) begin
+        part  = pattern.substr(start, i - 1);
+        found = -1;
+        for (int j = from; j + part.len() <= text.len(); j++) begin
+          if (found < 0 && text.substr(j, j + part.len() - 1) == part) begin
+            found = j;
+          end
+        end
+        if (found < 0) begin
+          return 1'b0;
+        end
+        from  = found + part.len();
+        start = i + 1;
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic logic [63:0] fault_pattern();

@@ -93,9 +93,13 @@ module nilgiri_pim_tb;
     end
   end
 
+  // trst_n falls just after time 0, since an edge-triggered model of the
+  // TAP's asynchronous reset does not act on a reset that starts low.
   initial begin
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
+    trst_n    = 1'b1;
+    #(0.1);
     trst_n    = 1'b0;
   end
 
