@@ -37,7 +37,16 @@ $(PARTITION_RESULTS)/5_2_route.odb: $(PARTITION_HASHES)/route.sha256
 # ----------------------------------------------------------------------------
 # Fill, netlist and database
 # ----------------------------------------------------------------------------
-$(PARTITION_HASHES)/final.sha256: $(PARTITION_RESULTS)/5_2_route.odb $(PARTITION_FLOW)/finish.tcl \
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+$(PARTITION_HASHES)/eco.sha256: $(PARTITION_RESULTS)/5_2_route.odb $(PARTITION_FLOW)/eco.tcl \
+                                $(PARTITION_COMMON) $(PARTITION_SDC)
+
+$(PARTITION_RESULTS)/5_3_eco.odb: $(PARTITION_HASHES)/eco.sha256
+	$(call partition_openroad,eco,eco)
+
+$(PARTITION_HASHES)/final.sha256: $(PARTITION_RESULTS)/5_3_eco.odb $(PARTITION_FLOW)/finish.tcl \
                                   $(PARTITION_COMMON) $(PARTITION_SDC)
 
 $(PARTITION_RESULTS)/6_final.odb: $(PARTITION_HASHES)/final.sha256
@@ -70,7 +79,9 @@ $(PARTITION_OBJECTS)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
 	  --lef-files $(PARTITION_GDS_LEFS) \
 	  --reference-dir $(PARTITION_FINAL)
 
-$(PARTITION_FINAL)/final.gds: $(PARTITION_FINAL)/final.def $(PARTITION_OBJECTS)/klayout.lyt
+# The final stage writes the DEF beside the database, so the GDS follows the
+# database's date.
+$(PARTITION_FINAL)/final.gds: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_OBJECTS)/klayout.lyt
 	@echo "pim_partition: gds"
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz \
 	  -rd design_name=pim_partition \
@@ -87,13 +98,14 @@ $(PARTITION_FINAL)/final.gds: $(PARTITION_FINAL)/final.def $(PARTITION_OBJECTS)/
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: partition-stitch partition-cts partition-route partition-final
+.PHONY: partition-stitch partition-cts partition-route partition-eco partition-final
 
 partition-stitch: $(PARTITION_RESULTS)/4_1_stitch.odb
 partition-cts:    $(PARTITION_RESULTS)/4_2_cts.odb
 partition-route:  $(PARTITION_RESULTS)/5_2_route.odb
+partition-eco:    $(PARTITION_RESULTS)/5_3_eco.odb
 
 partition-final: $(PARTITION_FINAL)/final.gds $(PARTITION_FINAL)/final.v \
                  $(PARTITION_REPORTS)/scan_chains_check.rpt
-	@cat $(wildcard $(addprefix $(PARTITION_LOGS)/,$(addsuffix .time,stitch cts grt route final))) \
+	@cat $(wildcard $(addprefix $(PARTITION_LOGS)/,$(addsuffix .time,stitch cts grt route eco final))) \
 	  > $(PARTITION_REPORTS)/backend_times.txt

@@ -90,8 +90,17 @@ foreach net [$block getNets] {
   }
 }
 
-foreach pin $macro_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
+# Each macro gets a buffer of its own, fed from the net above its nearest
+# leaf. Sharing a leaf with registers gave the leaf 109 ps of clock slew and
+# pulled its registers 64 ps past the mean arrival.
+set db_master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm rclk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best ""
   foreach leaf $leaves {
     lassign $leaf net x y
@@ -101,9 +110,33 @@ foreach pin $macro_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $db_master clkbuf_macro_$macro_index]
+  set net    [odb::dbNet_create $block clknet_macro_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach name {rclk wclk} {
+    [$inst findITerm $name] connect $net
+  }
+  set box    [$inst getBBox]
+  set offset [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {int($pin_x) + $offset}]
+  } else {
+    set buffer_x [expr {int($pin_x) - $offset}]
+  }
+  $buffer setLocation $buffer_x [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] on clkbuf_macro_$macro_index from [$parent getName]"
+  incr macro_index
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree

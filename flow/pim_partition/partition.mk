@@ -8,7 +8,11 @@ PARTITION_RESULTS := $(PARTITION_DIR)/results
 PARTITION_LOGS    := $(PARTITION_DIR)/logs
 PARTITION_REPORTS := $(PARTITION_DIR)/reports
 PARTITION_HASHES  := $(PARTITION_DIR)/hashes
-PARTITION_VIEWS   := $(PARTITION_DIR)/abstract
+# The top reads views of the routed partition. CI places the top on views of
+# the placed partition (PARTITION_ABSTRACT = place), kept in a folder apart.
+PARTITION_ABSTRACT ?= final
+PARTITION_VIEWS    := $(PARTITION_DIR)/abstract$(if $(filter place,$(PARTITION_ABSTRACT)),_place)
+export PARTITION_ABSTRACT PARTITION_VIEWS
 
 NUM_CORES         ?= 4
 
@@ -130,13 +134,17 @@ $(PARTITION_REPORTS)/ir_estimate.rpt: $(PARTITION_HASHES)/ir.sha256
 	@tail -4 $@
 
 # ----------------------------------------------------------------------------
-# Abstract for the top
+# Abstract for the top, from the routed partition
 # ----------------------------------------------------------------------------
-$(PARTITION_HASHES)/abstract.sha256: $(PARTITION_RESULTS)/3_place.odb $(PARTITION_FLOW)/abstract.tcl $(PARTITION_SDC)
+PARTITION_ABSTRACT_DB := $(if $(filter place,$(PARTITION_ABSTRACT)),$(PARTITION_RESULTS)/3_place.odb, \
+                           $(PARTITION_DIR)/final/final.odb $(PARTITION_DIR)/final/final.spef)
+
+$(PARTITION_HASHES)/abstract_$(PARTITION_ABSTRACT).sha256: $(PARTITION_ABSTRACT_DB) $(PARTITION_FLOW)/abstract.tcl \
+                                                           $(PARTITION_SDC)
 
 # Each corner is written in its own session, since a session with several
 # corners gives every view the slow corner's clock-to-output.
-$(PARTITION_VIEWS)/pim_partition_%.lib: $(PARTITION_HASHES)/abstract.sha256
+$(PARTITION_VIEWS)/pim_partition_%.lib: $(PARTITION_HASHES)/abstract_$(PARTITION_ABSTRACT).sha256
 	$(call partition_openroad,abstract_$*,abstract)
 
 $(PARTITION_VIEWS)/pim_partition_slow.lib:    export PARTITION_CORNER = slow
