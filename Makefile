@@ -14,6 +14,11 @@ all: test
 include flow/pim_partition/partition.mk
 include flow/nilgiri_pim/nilgiri.mk
 include flow/pim_partition/backend.mk
+include tests/coverage.mk
+include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
+include scripts/checks.mk
+include flow/nilgiri_pim/backend.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and vectors
@@ -34,7 +39,7 @@ function:
 	signoff run signoff/pim_partition.toml --only lock,design,bench --out build/signoff/test_partition
 	signoff run signoff/nilgiri_pim.toml --only lock,design,bench --out build/signoff/test_top
 
-test: model-check lane-test function mutants bench-alt-lanes
+test: model-check lane-test function coverage fourstate mutants bench-alt-lanes
 
 clean:
 	rm -rf build/*
@@ -76,13 +81,22 @@ synth-alt-lanes: alt-lanes-copy
 	grep -E "^ +[0-9]+ +[0-9.E+]+ +pim_partition$$" $(ALT_DIR)/build/pim_partition/orfs/reports/asap7/pim_partition/base/synth_stat.txt
 
 # ----------------------------------------------------------------------------
+# Register-file view for power
+# ----------------------------------------------------------------------------
+NO_ENERGY_LIB := build/views/fakeregfile_64x64_no_energy.lib
+
+$(NO_ENERGY_LIB): flow/pim_partition/no_energy_lib.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
+
+# ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps on the placed databases
 # ----------------------------------------------------------------------------
-early: partition-place partition-abstract nilgiri-place
+early: partition-place partition-abstract nilgiri-place $(NO_ENERGY_LIB)
 	signoff run signoff/pim_partition.toml --early build/pim_partition/results/3_place.odb \
 	  --out build/signoff/early_partition
 	signoff run signoff/nilgiri_pim.toml --early build/nilgiri_pim/results/3_place.odb \
-	  --out build/signoff/early_top
+	  -D views=$(PARTITION_VIEWS) --out build/signoff/early_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -91,7 +105,9 @@ mutants:
 	signoff run signoff/pim_partition.toml --only mutants -j $(NUM_CORES) --out build/signoff/mutants_partition
 	signoff run signoff/nilgiri_pim.toml --only mutants -j $(NUM_CORES) --out build/signoff/mutants_top
 
-ci-flow: partition-place partition-check early nilgiri-check synth-alt-lanes
+# CI places the top on the placed partition's views and routes nothing.
+ci-flow:
+	$(MAKE) partition-place partition-check early nilgiri-check synth-alt-lanes PARTITION_ABSTRACT=place
 
 ci: test ci-flow
 
@@ -106,3 +122,68 @@ images:
 	convert build/partition_place_full.png -colors 16 runs/partition_place.png
 	test -s runs/partition_place.png
 	test -s runs/top_place.png
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Each step runs even when an earlier one fails, so that one run gives every
+# verdict. The target fails at the end if any step failed.
+SIGNOFF_PARTITION_STEPS := partition-final partition-abstract scan-shift-partition signoff-partition
+SIGNOFF_TOP_STEPS       := nilgiri-final scan-shift-top flat-timing clock-skew targets fourstate coverage signoff-top
+
+signoff: $(NO_ENERGY_LIB)
+	@failed=""; \
+	for step in $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+.PHONY: signoff-partition signoff-top
+
+signoff-partition: $(NO_ENERGY_LIB)
+	signoff run signoff/pim_partition.toml --out build/signoff/pim_partition
+
+signoff-top: $(NO_ENERGY_LIB)
+	signoff run signoff/nilgiri_pim.toml --out build/signoff/nilgiri_pim
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The top's own views, one corner a session, and a folder with every view
+# that chip integration receives.
+NILGIRI_VIEWS_DIR := build/nilgiri_pim/abstract
+HANDOFF           := build/handoff
+
+$(NILGIRI_VIEWS_DIR)/nilgiri_pim_%.lib: build/nilgiri_pim/final/final.odb build/nilgiri_pim/final/final.spef \
+                                        flow/nilgiri_pim/abstract.tcl
+	@mkdir -p $(@D) build/nilgiri_pim/logs
+	NILGIRI_CORNER=$* NILGIRI_LIBS="$(call nilgiri_libs,$(CORNER_$*)) $(PARTITION_VIEWS)/pim_partition_$*.lib" \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/nilgiri_pim/abstract.tcl \
+	  > build/nilgiri_pim/logs/abstract_$*.log 2>&1 || { tail -20 build/nilgiri_pim/logs/abstract_$*.log; exit 1; }
+
+CORNER_slow    := SS
+CORNER_typical := TT
+CORNER_fast    := FF
+
+$(NILGIRI_VIEWS_DIR)/nilgiri_pim.lef: $(NILGIRI_VIEWS_DIR)/nilgiri_pim_slow.lib
+
+.PHONY: handoff
+handoff: partition-final partition-abstract nilgiri-final scan-shift-top \
+         $(addprefix $(NILGIRI_VIEWS_DIR)/nilgiri_pim,.lef _slow.lib _typical.lib _fast.lib)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/pim_partition $(HANDOFF)/nilgiri_pim
+	cp build/pim_partition/final/final.gds  $(HANDOFF)/pim_partition/pim_partition.gds
+	cp build/pim_partition/final/final.v    $(HANDOFF)/pim_partition/pim_partition.v
+	cp build/pim_partition/final/final.spef $(HANDOFF)/pim_partition/pim_partition.spef
+	cp build/pim_partition/final/scan_chains.txt $(HANDOFF)/pim_partition/pim_partition_scan_chains.txt
+	cp $(PARTITION_VIEWS)/pim_partition.lef $(PARTITION_VIEWS)/pim_partition_*.lib $(HANDOFF)/pim_partition/
+	cp sdc/pim_partition_*.sdc $(HANDOFF)/pim_partition/
+	cp build/nilgiri_pim/final/final.gds  $(HANDOFF)/nilgiri_pim/nilgiri_pim.gds
+	cp build/nilgiri_pim/final/final.v    $(HANDOFF)/nilgiri_pim/nilgiri_pim.v
+	cp build/nilgiri_pim/final/final.spef $(HANDOFF)/nilgiri_pim/nilgiri_pim.spef
+	cp $(NILGIRI_VIEWS_DIR)/nilgiri_pim.lef $(NILGIRI_VIEWS_DIR)/nilgiri_pim_*.lib $(HANDOFF)/nilgiri_pim/
+	cp sdc/nilgiri_pim_*.sdc $(HANDOFF)/nilgiri_pim/
+	cp build/scan/nilgiri_pim/scan_chains.txt $(HANDOFF)/nilgiri_pim/nilgiri_pim_scan_chains.txt
+	ls -l $(HANDOFF)/*

@@ -44,6 +44,11 @@ set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
 
+# The partitions' chains end on lockup latches that open on the falling edge,
+# and the tester strobes scan_out only while shifting at 10 ns. The same paths
+# are timed against that period in shift, so setup is not checked here.
+set_false_path -setup -to [get_ports scan_out*]
+
 # ----------------------------------------------------------------------------
 # clk: AXI4-Lite slave through the test clock mux
 # ----------------------------------------------------------------------------

@@ -24,7 +24,11 @@ if {[llength $register_files]} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing view is written without drivers, because write_timing_model
+# would add the clock port's driver to every arc.
+if {![info exists ::abstract_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -23,7 +23,7 @@ nilgiri_libs       = $(foreach vt,LVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7
                        SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                        SEQ_$(vt)_$(1)_nldm_220123.lib))
 
-# The partition's abstract, written from its placed database
+# The partition's abstract (partition.mk sets the folder)
 PARTITION_VIEWS   ?= build/pim_partition/abstract
 
 export NILGIRI_SLOW_LIBS    := $(call nilgiri_libs,SS)

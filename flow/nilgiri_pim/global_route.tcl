@@ -1,0 +1,82 @@
+# ============================================================================
+# global_route.tcl  --  Global routing and repair on its parasitics
+# ============================================================================
+
+read_db build/nilgiri_pim/results/4_1_cts.odb
+source flow/nilgiri_pim/corners.tcl
+source flow/nilgiri_pim/stage_report.tcl
+set ::clock_tree_built 1
+read_sdc sdc/nilgiri_pim_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+set congestion build/nilgiri_pim/reports/5_1_congestion.rpt
+file delete $congestion
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+pin_access
+global_route -congestion_report_file $congestion -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+# Slew keeps a margin, since extraction after detailed routing put two
+# high-fanout nets 14 ps over the limit that estimates had met.
+repair_design -slew_margin 10 -cap_margin 10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold  -hold_margin  10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules and the library no diode, so
+# the check runs only to show that nothing is left to repair.
+set antenna_nets [check_antennas -report_file build/nilgiri_pim/reports/5_1_antennas.rpt]
+if {$antenna_nets} {
+  error "$antenna_nets nets break antenna rules"
+}
+
+check_placement -verbose
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# ----------------------------------------------------------------------------
+# Overflow and report
+# ----------------------------------------------------------------------------
+# Each overflowing gcell is one item of the congestion report. A route with
+# overflow is reported but not saved, so that detailed routing never starts
+# from it.
+set overflow 0
+if {[file exists $congestion]} {
+  set file     [open $congestion]
+  set overflow [regexp -all {<item>} [read $file]]
+  close $file
+}
+
+estimate_parasitics -global_routing
+file delete build/nilgiri_pim/reports/5_1_grt.rpt
+stage_report 5_1_grt "$overflow gcells" -
+if {$overflow} {
+  error "global route leaves $overflow gcells with overflow"
+}
+
+write_db build/nilgiri_pim/results/5_1_grt.odb

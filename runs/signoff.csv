@@ -1,0 +1,19 @@
+name,figure,value
+pim_partition,bench_column_cycles,4
+pim_partition,bench_cycles,1450
+pim_partition,bench_lanes,4
+pim_partition,bench_mbist_cycles,689
+pim_partition,bench_workload_end_ns,1575.95
+pim_partition,bench_workload_start_ns,32.775
+pim_partition,cell_area_um2,3059.73
+pim_partition,core_area_um2,7069.08
+pim_partition,die_area_um2,7267.14
+pim_partition,excepted_endpoints,27
+pim_partition,exceptions,10
+pim_partition,hold_slack_ns,0.010039
+pim_partition,period_ns,1.111
+pim_partition,power_mw,13.3645
+pim_partition,setup_slack_ns,0.026438
+pim_partition,synth_cells,22069
+pim_partition,timed_endpoints,21136
+pim_partition,wire_length_um,129744

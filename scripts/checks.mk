@@ -1,0 +1,126 @@
+# ============================================================================
+# checks.mk  --  Flat timing, clock tree and layout target checks
+# ============================================================================
+
+PYTHON          ?= python3
+CHECKS_DIR      ?= build/checks
+CHECKS_JOBS     ?= 2
+CHECKS_THREADS  ?= 2
+
+# ----------------------------------------------------------------------------
+# Databases, netlists and parasitics
+# ----------------------------------------------------------------------------
+# Until the top is routed, its placed database stands in, its netlist is
+# written into the checks folder and its nets have no parasitics.
+CHECK_PARTITION_DB      ?= build/pim_partition/final/final.odb
+CHECK_TOP_DB            ?= $(firstword $(wildcard build/nilgiri_pim/final/final.odb) \
+                                       build/nilgiri_pim/results/3_place.odb)
+
+FLAT_PARTITION_NETLIST  ?= build/pim_partition/final/final.v
+FLAT_PARTITION_SPEF     ?= build/pim_partition/final/final.spef
+FLAT_TOP_NETLIST        ?= $(firstword $(wildcard build/nilgiri_pim/final/final.v) \
+                                       $(CHECKS_DIR)/top/nilgiri_pim.v)
+FLAT_TOP_SPEF           ?= $(wildcard build/nilgiri_pim/final/final.spef)
+FLAT_SDC_DIR            ?= sdc
+FLAT_MODES              ?= func shift capture mbist
+FLAT_CORNERS            ?= slow fast
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+CHECKS_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+checks_libs      = $(foreach vt,LVT SLVT,$(addprefix $(CHECKS_LIB_DIR)/asap7sc7p5t_, \
+                     AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                     INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                     OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                     SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                     SEQ_$(vt)_$(1)_nldm_220123.lib)) \
+                   $(CHECKS_LIB_DIR)/fakeregfile_64x64.lib
+
+CHECKS_LIBS_slow := $(call checks_libs,SS)
+CHECKS_LIBS_fast := $(call checks_libs,FF)
+
+# ----------------------------------------------------------------------------
+# Top netlist from the database
+# ----------------------------------------------------------------------------
+$(CHECKS_DIR)/top/nilgiri_pim.v: $(CHECK_TOP_DB) scripts/export_netlist.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_NETLIST=$@ \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/export_netlist.tcl \
+	  > $(@D)/export_netlist.log 2>&1 \
+	  || { tail -5 $(@D)/export_netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Flat sessions, one for each mode and corner
+# ----------------------------------------------------------------------------
+# A session writes figures.txt only once it has run to the end. The judge
+# reads every expected session, so one that failed fails the check.
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+                   $(CHECKS_DIR)/flat/$(mode)_$(corner)/figures.txt))
+FLAT_INPUTS   := $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+                 $(wildcard $(FLAT_SDC_DIR)/nilgiri_pim_*.sdc) scripts/flat_load.tcl scripts/flat_session.tcl
+
+flat_mode   = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+$(CHECKS_DIR)/flat/%/figures.txt: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@echo "flat session: $*"
+	@FLAT_MODE=$(call flat_mode,$*) \
+	  FLAT_CORNER=$(call flat_corner,$*) \
+	  FLAT_LIBS="$(CHECKS_LIBS_$(call flat_corner,$*))" \
+	  FLAT_SDC=$(FLAT_SDC_DIR)/nilgiri_pim_$(call flat_mode,$*).sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  FLAT_OUT=$(@D) \
+	  /usr/bin/time -f '$* %e s %M kB' -o $(@D)/time.txt \
+	  sta -threads $(CHECKS_THREADS) -no_splash -exit scripts/flat_session.tcl \
+	  > $(@D)/session.log 2>&1 \
+	  || { tail -5 $(@D)/session.log; exit 1; }
+	@test -s $@
+
+.PHONY: flat-sessions
+flat-sessions:
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(CHECKS_JOBS) $(FLAT_SESSIONS)
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+define layout_figures
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_FIGURES=$@ \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/layout_figures.tcl \
+	  > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+endef
+
+$(CHECKS_DIR)/layout/pim_partition.txt: $(CHECK_PARTITION_DB) scripts/layout_figures.tcl
+	$(layout_figures)
+
+$(CHECKS_DIR)/layout/nilgiri_pim.txt: $(CHECK_TOP_DB) scripts/layout_figures.tcl
+	$(layout_figures)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+CHECKS_JUDGE := $(PYTHON) scripts/check_results.py --dir $(CHECKS_DIR)/flat \
+                  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)"
+
+.PHONY: flat-timing clock-skew targets checks
+
+flat-timing: flat-sessions
+	$(CHECKS_JUDGE) flat-timing
+
+clock-skew: flat-sessions
+	$(CHECKS_JUDGE) clock-skew --sdc-dir $(FLAT_SDC_DIR)
+
+targets: flat-sessions
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k \
+	  $(CHECKS_DIR)/layout/pim_partition.txt $(CHECKS_DIR)/layout/nilgiri_pim.txt
+	$(CHECKS_JUDGE) targets \
+	  --partition $(CHECKS_DIR)/layout/pim_partition.txt --top $(CHECKS_DIR)/layout/nilgiri_pim.txt
+
+checks: flat-timing clock-skew targets
