@@ -92,8 +92,10 @@ $(NO_ENERGY_LIB): flow/pim_partition/no_energy_lib.py
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps on the placed databases
 # ----------------------------------------------------------------------------
-early: partition-place partition-abstract nilgiri-place $(NO_ENERGY_LIB)
-	signoff run signoff/pim_partition.toml --early build/pim_partition/results/3_place.odb \
+# The partition is judged once its chains are stitched, since the scan_out
+# exception has no path before that.
+early: partition-stitch partition-abstract nilgiri-place $(NO_ENERGY_LIB)
+	signoff run signoff/pim_partition.toml --early build/pim_partition/results/4_1_stitch.odb \
 	  --out build/signoff/early_partition
 	signoff run signoff/nilgiri_pim.toml --early build/nilgiri_pim/results/3_place.odb \
 	  -D views=$(PARTITION_VIEWS) --out build/signoff/early_top

@@ -125,8 +125,20 @@ until global and detailed routing are run.
      - 0
      - 3,050 um2 cells
 
+   * - `partition_final`_
+     - bd67692
+     - partition
+     - routed, ECO, GDS, full sign-off (PASS)
+     - +26.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,060 um2 cells, 57.2%
+
 .. _lanes_choice: lanes_choice.rst
 .. _partition_route: partition_route.rst
+.. _partition_final: partition_final.rst
 .. _partition_grid: partition_grid.rst
 .. _mutants: mutants.rst
 .. _partition_place: partition_place.rst
