@@ -68,7 +68,7 @@ ALT_DIR   := build/lanes$(ALT_LANES)
 alt-lanes-copy:
 	rm -rf $(ALT_DIR)
 	mkdir -p $(ALT_DIR)/build
-	cp -r rtl sim tb tests designs signoff doc model sdc flow Makefile $(ALT_DIR)/
+	cp -r rtl sim tb tests designs signoff doc model sdc flow scripts Makefile $(ALT_DIR)/
 	sed -i 's/parameter int LANES *= [0-9]*;/parameter int LANES      = $(ALT_LANES);/' $(ALT_DIR)/rtl/pim_pkg.sv
 	grep -q "LANES      = $(ALT_LANES);" $(ALT_DIR)/rtl/pim_pkg.sv
 

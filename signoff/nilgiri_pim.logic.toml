@@ -55,6 +55,12 @@ reason = "START is a tck register level, and a run starts only on a rising edge 
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_mbist.busy"]
+to     = ["u_tap.u_busy_sync.meta"]
+reason = "BUSY is a clk register of its own, equal to the state not being idle, and enters tck through pim_sync_tck"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_mbist.done"]
 to     = ["u_tap.u_done_sync.meta"]
 reason = "DONE is a clk register and enters tck through pim_sync_tck"
@@ -105,14 +111,3 @@ scheme = "static"
 modes  = ["capture"]
 from   = ["trst_n"]
 reason = "trst_n is held low through scan test, which keeps the TAP in reset"
-
-# ----------------------------------------------------------------------------
-# Scan outputs
-# ----------------------------------------------------------------------------
-# The partition view has no arc to scan_out, so its pins read as
-# asynchronous sources.
-[[crossing]]
-scheme = "other"
-from   = ["u_partition*.scan_out"]
-to     = ["scan_out"]
-reason = "partition chain tails pass straight to their pins, and the tester compares them only while shifting at 10 ns"

@@ -42,7 +42,16 @@ $(NILGIRI_RESULTS)/5_2_route.odb: $(NILGIRI_HASHES)/route.sha256
 # ----------------------------------------------------------------------------
 # Fill, netlist, parasitics and database
 # ----------------------------------------------------------------------------
-$(NILGIRI_HASHES)/final.sha256: $(NILGIRI_RESULTS)/5_2_route.odb $(NILGIRI_FLOW)/finish.tcl \
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+$(NILGIRI_HASHES)/eco.sha256: $(NILGIRI_RESULTS)/5_2_route.odb $(NILGIRI_FLOW)/eco.tcl \
+                              $(NILGIRI_COMMON) $(NILGIRI_SDC) $(NILGIRI_VIEWS)
+
+$(NILGIRI_RESULTS)/5_3_eco.odb: $(NILGIRI_HASHES)/eco.sha256
+	$(call nilgiri_openroad,eco,eco)
+
+$(NILGIRI_HASHES)/final.sha256: $(NILGIRI_RESULTS)/5_3_eco.odb $(NILGIRI_FLOW)/finish.tcl \
                                 $(NILGIRI_COMMON) $(NILGIRI_SDC) $(NILGIRI_VIEWS)
 
 $(NILGIRI_RESULTS)/6_final.odb: $(NILGIRI_HASHES)/final.sha256
@@ -101,5 +110,5 @@ nilgiri-cts:   $(NILGIRI_RESULTS)/4_1_cts.odb
 nilgiri-route: $(NILGIRI_RESULTS)/5_2_route.odb
 
 nilgiri-final: $(NILGIRI_FINAL)/final.gds $(NILGIRI_FINAL)/final.v $(NILGIRI_FINAL)/final.spef
-	@cat $(wildcard $(addprefix $(NILGIRI_LOGS)/,$(addsuffix .time,cts grt route final))) \
+	@cat $(wildcard $(addprefix $(NILGIRI_LOGS)/,$(addsuffix .time,cts grt route eco final))) \
 	  > $(NILGIRI_REPORTS)/backend_times.txt

@@ -2,7 +2,7 @@
 # finish.tcl  --  Fill, supplies and hand-off files
 # ============================================================================
 
-read_db build/nilgiri_pim/results/5_2_route.odb
+read_db build/nilgiri_pim/results/5_3_eco.odb
 source flow/nilgiri_pim/corners.tcl
 source flow/nilgiri_pim/stage_report.tcl
 set ::clock_tree_built 1
@@ -36,7 +36,7 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] build/nilgi
 # Report
 # ----------------------------------------------------------------------------
 set markers "-"
-set drc_report build/nilgiri_pim/reports/5_2_route_drc.rpt
+set drc_report build/nilgiri_pim/reports/5_3_eco_drc.rpt
 if {[file exists $drc_report]} {
   set file    [open $drc_report]
   set markers "[regexp -all -line {^\s*violation type} [read $file]] markers"
