@@ -108,10 +108,11 @@ Port skew                       50.6 ps (limit 55.6)
 Clock slew at TT                41.6 ps (limit 60)
 Power at the workload           13.36 mW (4.85 mW macros)
 Static IR drop                  0.203% (share 0.4%)
-Utilisation (cells, taps and    57.2% (target 54%)
-macros over the core)
+Utilisation                     57.2% (target 54%)
 Placed cells                    24,283
 ==============================  ==========================
+
+Utilisation counts cells, taps and macros over the core.
 
 5 Not checked or open
 =====================

@@ -136,9 +136,32 @@ until global and detailed routing are run.
      - 0
      - 3,060 um2 cells, 57.2%
 
+   * - `top_final`_ (before ECO)
+     - 12c2e49
+     - top
+     - routed, GDS, full sign-off (FAIL)
+     - -220.7 (capture)
+     - -3,737
+     - -12.2
+     - 0
+     - 0
+     - 12,867 own cells, 71.5%
+
+   * - `top_final`_ (after ECO)
+     - 12c2e49 and the report fix
+     - top
+     - ECO, GDS, full sign-off (FAIL, 25 passed)
+     - -26.7 (capture)
+     - -228.7
+     - -5.9
+     - 0
+     - 0
+     - 13,344 own cells, 71.6%
+
 .. _lanes_choice: lanes_choice.rst
 .. _partition_route: partition_route.rst
 .. _partition_final: partition_final.rst
+.. _top_final: top_final.rst
 .. _partition_grid: partition_grid.rst
 .. _mutants: mutants.rst
 .. _partition_place: partition_place.rst

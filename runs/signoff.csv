@@ -5,20 +5,20 @@ nilgiri_pim,bench_lanes,4
 nilgiri_pim,bench_mbist_cycles,689
 nilgiri_pim,bench_workload_end_ns,1575.95
 nilgiri_pim,bench_workload_start_ns,32.775
-nilgiri_pim,cell_area_um2,1554.4
+nilgiri_pim,cell_area_um2,1596.8
 nilgiri_pim,column_lane_cycles,16
 nilgiri_pim,core_area_um2,83844.2
 nilgiri_pim,die_area_um2,84625.6
 nilgiri_pim,excepted_endpoints,1548
 nilgiri_pim,exceptions,14
-nilgiri_pim,hold_slack_ns,-0.012202
+nilgiri_pim,hold_slack_ns,-0.005885
 nilgiri_pim,max_delays_ns,1
 nilgiri_pim,period_ns,1.111
-nilgiri_pim,power_mw,108.908
-nilgiri_pim,setup_slack_ns,-0.220671
+nilgiri_pim,power_mw,108.919
+nilgiri_pim,setup_slack_ns,-0.026744
 nilgiri_pim,synth_cells,6370
 nilgiri_pim,timed_endpoints,31036
-nilgiri_pim,wire_length_um,130958
+nilgiri_pim,wire_length_um,131896
 pim_partition,bench_column_cycles,4
 pim_partition,bench_cycles,1450
 pim_partition,bench_lanes,4

@@ -134,5 +134,14 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -violators > build/nilgiri_pim/reports/5_3_eco_slew.rpt
 
-file delete build/nilgiri_pim/reports/5_3_eco.rpt
-stage_report 5_3_eco - "$markers markers"
+# The stage report reads axi_clk, which capture mode does not define, so this
+# stage writes its own lines in capture mode.
+set report [open build/nilgiri_pim/reports/5_3_eco.rpt w]
+puts $report "stage              5_3_eco"
+puts $report "mode               capture, scan_en free"
+foreach corner {slow fast} {
+  puts $report [format "%-18s setup WNS %8.1f ps   hold WNS %8.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+puts $report "router DRC         $markers markers"
+close $report

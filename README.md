@@ -10,71 +10,112 @@ bank. Scan, March C- memory BIST for all 32 macros and an IEEE 1149.1 TAP are bu
 `LANES` is 4 (one column every 4 cycles per partition), the value whose first synthesis
 count came nearest the specification's estimate.
 
-![Placed partition, four slices with their macros](runs/partition_place.png)
+![Routed top: eight partitions side by side](runs/top_final.png)
 
 The specification, interface, integration notes and review table are in `doc/`.
 
 ## Status
 
-The RTL, the reference model, the top-level testbench and the flow through placement
-stand at both levels. Nothing is routed yet, so the design is **not signed off**.
-Figures below come from commit `5745cfb` and the runs recorded in `runs/`.
+Both levels are routed, streamed to GDS and run through the whole sign-off command.
+The partition is **signed off** (SIGNOFF PASS). The top is **not signed off**: its
+open items are listed below and in `signoff/pending`. Figures come from commit
+`12c2e49` (with the top ECO's report step mended after it, runs/top_final.rst) and the runs recorded in `runs/` (table in `runs/runs.rst`).
+
+### RTL freeze
+
+The RTL is frozen from this commit. A later RTL change needs a reason from a report,
+a review or a failing test. The outlines and the utilization they give are as follows.
+
+| Level | Die (um) | Core (um) | Utilization |
+|---|---|---|---|
+| `pim_partition` | 57.024 x 127.44 | 55.944 x 126.36, at (0.54, 0.54) | 57.2% (cells, taps and macros over the core) |
+| `nilgiri_pim` | 537.408 x 157.47 | 536.328 x 156.33, at (0.54, 0.54) | 71.5% (partitions counted) |
+
+### Figures against the specification
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition cells at synthesis | about 24,000 | 22,073 at LANES = 4 (34,465 at 8) | runs/lanes_choice.rst |
-| Top own cells | about 12,000 | 6,340 at synthesis, 11,034 placed | runs/top_place.rst |
-| Partition setup slack, SS, placed | >= -55 ps (trial goal) | +51.8 ps, ideal clocks | runs/partition_place.rst |
-| Top setup slack, SS, placed | >= -55 ps (trial goal) | +275.8 ps, ideal clocks | runs/top_place.rst |
-| Partition utilization | 54% | 53.2% (core 55.9 x 126.4 um) | runs/partition_place.rst |
-| Top channels | at most 12 um | 10.37 um | runs/top_place.rst |
-| Block aspect | about 3.5:1 | 537.4 x 157.5 um, 3.4:1 | runs/top_place.rst |
-| SLVT share | at most 35% | 26.8% partition, 2.3% top | runs/partition_place.rst |
-| Static IR, partition share | 0.4% | 0.218% VDD, 0.184% VSS (estimate, activity held to one transition a cycle; 0.69% without that hold) | runs/partition_grid.rst |
-| Static IR, top share | 2.0% | 0.29% (estimate) | runs/ir_floorplan.rst |
+| Partition cells at synthesis | about 24,000 | 22,069 at LANES = 4 | runs/partition_final.rst |
+| Top own cells | about 12,000 | 6,370 at synthesis, 12,867 placed | runs/top_final.rst |
+| Partition setup / hold, all modes and corners | >= 0 | +26.4 ps / +10.0 ps | runs/partition_final.rst |
+| Top setup / hold, all modes and corners | >= 0 | -26.7 ps (capture setup, SS) / -5.9 ps (func hold, FF); +56.0 ps setup in func at SS | runs/top_final.rst |
+| Partition utilization | 54% | 57.2% (open) | runs/partition_final.rst |
+| Top channels | at most 12 um | 10.37 um | runs/top_final.rst |
+| SLVT share | at most 35% | 23.9% partition, 6.8% top | runs/top_final.rst |
+| Clock skew across the hierarchy | 100 ps | 176.3 ps at SS, 79.4 ps at FF (open) | runs/top_final.rst |
+| Static IR, partition share | 0.4% | 0.203% at 13.36 mW | runs/partition_final.rst |
+| Static IR, top share | 2.0% | 0.505% at 108.9 mW (bumps as sources) | runs/top_final.rst |
 | Column to VRF write | at most 9 cycles | 9 (asserted in every bench run) | make test |
 | Throughput | one column per 16/LANES cycles | 4.0 cycles at 4 lanes | make test |
-| MBIST length | within 5,000 cycles | 689 to 692 cycles | make test |
+| MBIST length | within 5,000 cycles | 689 to 690 cycles | make test |
+| Scan chains | at most 400, within 5% | partition 9 of 238 to 239, top 4 of 327 to 329 | runs/top_final.rst |
+| Coverage, lines and branches | 90% | 100% at both levels (4 stated exclusions) | make coverage |
 | Mutants caught | 85% and 70% | partition 28/30, 19/20; top 30/30, 20/20 | runs/mutants.rst |
 
 ## Open
 
-- The partition is routed and streamed to GDS on the earlier power grid, with no router
-  DRC marker (runs/partition_route.rst), but its sign-off run fails on slack, clocks and
-  sdc: the nine `scan_out` ports miss their func-mode budget by up to 263 ps because
-  the end-of-chain lockup launches on the falling edge, two macros share each of two
-  register clock leaves (port skew 64 ps against 55.6, clock slew 109 ps at TT against
-  60), and the configuration has no budget entries for the scan ports. The back-end
-  make targets have been run stage by stage, not yet as one clean rebuild on the new
-  grid. The top has no clock tree or routing yet.
-- No scan shift simulation exists yet.
-- The partition's static IR meets its 0.4% share only under an estimate that holds every
-  data net to one transition a cycle; with the plain propagated activity it reads 0.69%.
-  The sign-off figure at the workload's activity is not measured yet, and the top's
-  estimate still takes the older 30 mW per partition.
+Every miss below also stands in `signoff/pending` with its figure.
+
+- Top timing after the ECO (runs/top_final.rst): capture setup misses by 26.7 ps at SS
+  on `s_axi_araddr` to `s_axi_rdata`, and hold from `scan_in` into five scan inputs
+  misses by 5.9 ps at FF in func and mbist. One pin is 0.04 ps over the 320 ps slew
+  limit. A second ECO round, repairing func hold and capture setup together, is next.
+- Port skew at the top is 66.6 ps in func and 79.0 ps in capture against 55.6 ps, and
+  clock skew across the hierarchy is 176.3 ps at SS against the specification's
+  100 ps (79 to 86 ps at FF). Most of the SS spread is the partition's own 184 to
+  291 ps range of register insertion; port-register insertion reads +69.2 ps at SS.
+- Flat timing across the hierarchy (`make flat-timing`) shows hold misses of up to
+  14.1 ps on the top's `scan_in` paths, and reads capture setup at +27.6 ps where the
+  sign-off command reads -26.7 ps. The difference has not been traced.
+- The top's gate-level simulation fails from random starts: the lane's accumulate-loop
+  assertion in the partition RTL fires before reset has acted. The netlists carry no
+  assertion, and the partition's own gate-level run passes. A fix needs an RTL change
+  after freeze, with this failing check as its reason.
+- Partition utilization is 57.2% against the specification's 54%. Placement gave 53.2%,
+  and 2,264 hold buffers and the clock tree added the rest.
 - The locked `cells` values (48,000 for the partition, 24,000 for the top) are twice the
   specification's estimates. Each configuration sets `size_ratio = 0.75` so that the size
   check holds the specification's bar of 1.5 times the estimate.
-- Three partition mutants survive for stated reasons (runs/mutants.rst).
-- The lane's loop assertion assumes that reset has acted; a simulation from random
-  flip-flop values without reset can fire it in the first cycles.
+- Three partition mutants survive for stated reasons (runs/mutants.rst), and the
+  coverage exclusions for the accumulate loop hold only at LANES = 4.
+- `make signoff` has not yet run as one command from a clean checkout. Its steps ran one
+  by one in this commit's session, and the top's ECO report step was mended without
+  running the stage again (runs/top_final.rst).
+- Paths and power through the register file rest on its typical-only view and the
+  specification's 1.2 mW per macro, so those figures are estimates.
 
 ## Building and testing
 
 The test command is `make test`: the model check, the lane unit bench, `signoff run
---only lock,design,bench` at both levels, the mutation check at both levels and the bench
-at the other lane count. `make ci-flow` synthesizes and places the partition and the top,
-runs the floorplan checks and `signoff run --early` at both levels, and synthesizes the
-partition at the other lane count. `.ci/run` runs both.
+--only lock,design,bench` at both levels, coverage at both levels, the four-state Icarus
+run, the mutation check at both levels and the bench at the other lane count.
+`make ci-flow` synthesizes, places and stitches the partition, places the top on the
+placed partition's views, runs the floorplan checks and `signoff run --early` at both
+levels, and synthesizes the partition at the other lane count. `.ci/run` runs both.
+
+`make signoff` rebuilds both levels to GDS and runs every check: the partition's flow,
+views, scan shift simulation and full sign-off, then the top's flow, scan shift
+simulation, flat timing, clock skew, layout targets, four-state run, coverage and full
+sign-off. It runs each step even after a failure and fails at the end if one failed.
+In this commit its steps were run one by one, not yet as one command from a clean
+checkout.
 
 | Target | Does |
 |---|---|
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make nilgiri-place` | each level through placement under `build/` |
+| `make partition-final`, `make nilgiri-final` | each level through ECO, fill and GDS |
+| `make partition-abstract` | the partition's LEF and Liberty (one corner a session) from its routed database |
 | `make partition-check`, `make nilgiri-check` | floorplan targets held on the placed databases |
 | `make early` | `signoff run --early` on both placed databases |
+| `make scan-shift-partition`, `make scan-shift-top` | scan shift simulation of every chain of the final netlists |
+| `make flat-timing`, `make clock-skew`, `make targets` | flat timing, skew and insertion across the hierarchy, and the targets sign-off does not measure |
+| `make fourstate` | four-state Icarus run: no control output unknown after reset |
+| `make coverage` | line and branch coverage at both levels |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan chain descriptions in `build/handoff/` |
 | `make images` | the placement pictures in `runs/` |
 
 Required tools: `signoff` (the project's sign-off command; only SIGNOFF PASS signs off),
-OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
-`read_slang`, Verilator 5, Python 3.11, GNU make and ImageMagick's `convert`.
+OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
+Yosys with `read_slang`, Verilator 5, Icarus Verilog 12 or later, KLayout with its
+Python module, Python 3.11, GNU make and ImageMagick's `convert`.
