@@ -120,7 +120,10 @@ The second full sign-off run, on the database after the ECO, gave::
     SIGNOFF FAIL nilgiri_pim (not signed off): 25 passed; failed: gatesim, slack, clocks, electrical
 
 The pending list was written after this run, and each failing item now
-stands in it. The figures before and after the ECO are given in the
+stands in it. A run of slack, electrical, clocks and gatesim alone with the
+list in place read OPEN for each::
+
+    SIGNOFF PARTIAL nilgiri_pim (not signed off): 0 passed; open: gatesim, slack, clocks, electrical The figures before and after the ECO are given in the
 following table (sign-off command, worst over modes and corners unless
 named).
 
