@@ -129,26 +129,40 @@ images:
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run gives every
-# verdict. The target fails at the end if any step failed.
-SIGNOFF_PARTITION_STEPS := partition-final partition-abstract scan-shift-partition signoff-partition
-SIGNOFF_TOP_STEPS       := nilgiri-final scan-shift-top flat-timing clock-skew targets fourstate coverage signoff-top
+# verdict. Once the partition's views exist its checks run beside the top's
+# flow. The target fails at the end if any step failed.
+SIGNOFF_PARTITION_STEPS  := partition-final partition-abstract
+SIGNOFF_PARTITION_CHECKS := scan-shift-partition signoff-partition
+SIGNOFF_TOP_STEPS        := nilgiri-final scan-shift-top flat-timing clock-skew targets fourstate coverage signoff-top
+SIGNOFF_FAILED           := build/signoff_failed.txt
 
 signoff: $(NO_ENERGY_LIB)
-	@failed=""; \
-	for step in $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	@mkdir -p build; rm -f $(SIGNOFF_FAILED); touch $(SIGNOFF_FAILED); \
+	run_steps() { \
+	  for step in "$$@"; do \
+	    echo "== $$step started $$(date +%H:%M:%S)"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "== $$step passed $$(date +%H:%M:%S)"; \
+	    else echo "== $$step FAILED $$(date +%H:%M:%S)"; echo $$step >>$(SIGNOFF_FAILED); fi; \
+	  done; \
+	}; \
+	run_steps $(SIGNOFF_PARTITION_STEPS); \
+	run_steps $(SIGNOFF_PARTITION_CHECKS) & \
+	run_steps $(SIGNOFF_TOP_STEPS); \
+	wait; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' <$(SIGNOFF_FAILED))"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 .PHONY: signoff-partition signoff-top
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
 signoff-partition: $(NO_ENERGY_LIB)
-	signoff run signoff/pim_partition.toml --out build/signoff/pim_partition
+	signoff run signoff/pim_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/pim_partition
 
 signoff-top: $(NO_ENERGY_LIB)
-	signoff run signoff/nilgiri_pim.toml --out build/signoff/nilgiri_pim
+	signoff run signoff/nilgiri_pim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nilgiri_pim
 
 # ----------------------------------------------------------------------------
 # Hand-off views

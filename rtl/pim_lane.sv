@@ -149,12 +149,24 @@ module pim_lane (
     m2_addend           <= in_b;
   end
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read high before the first reset has
+  // reached this lane, so the check below waits until one has.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A loop select with no result in A2 would add a stale value.
   always_ff @(posedge clk) begin
-    if (rst_n && m2_valid && loop_hit) begin
+    if (reset_seen && rst_n && m2_valid && loop_hit) begin
       assert (a2_valid);
     end
   end
+`endif
 
   pim_fp16_align_add u_align_add (
     .product          (m2_product),

@@ -91,3 +91,9 @@ max = 16.0
 figure = "bench_lanes"
 min = 4
 max = 8
+
+# Outline at RTL freeze: eight partitions side by side, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+min = 83000
+max = 89000

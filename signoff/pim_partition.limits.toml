@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at RTL freeze: cells, taps and macros at 54% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 7100
+max = 7700

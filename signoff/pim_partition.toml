@@ -118,7 +118,7 @@ reason = "unreachable at LANES = 4: loop_hit needs the same part of the same ent
 
 [[coverage.exclude]]
 module = "pim_lane"
-text   = ["if (rst_n && m2_valid && loop_hit)"]
+text   = ["if (reset_seen && rst_n && m2_valid && loop_hit)"]
 reason = "guard of the accumulate-loop assertion, unreachable at LANES = 4 because loop_hit is never set there"
 
 [[coverage.exclude]]
