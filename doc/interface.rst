@@ -238,21 +238,25 @@ Transfers
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit data. AWREADY and
 WREADY are high whenever their channel is not holding an address or data, and
-ARREADY is high whenever no read is pending, so an access in the first cycle
-after reset is accepted. The write address and data may arrive in either order
-or together, and each is held until both are present. The slave takes one
-write and one read at a time, and a read and a write are independent and can
-complete in the same cycle. The protection inputs are not used.
+ARREADY is high whenever no read is in progress, so an access in the first
+cycle after reset is accepted. The write address and data may arrive in either
+order or together, and each is held until both are present. The slave takes
+one write and one read at a time, and a read and a write are independent and
+can complete in the same cycle. The protection inputs are not used.
 
 The register is written at the first ``axi_clk`` edge at which both the
 address and the data are held and no write response is pending, and BVALID
 rises at that same edge. When both handshakes take place at edge k, the
 register is written and BVALID rises at edge k+1.
 
-The read data is captured at the edge of the AR handshake from the register
-values before that edge, and RVALID rises at that edge. ARREADY returns after
-the R handshake. A read accepted at ``axi_clk`` edge E returns the ``clk``
-domain state after ``clk`` edge E-1.
+The read address is registered at the edge of the AR handshake, and the
+addressed register is selected from it in the following cycle. When the AR
+handshake takes place at edge k, the read data is captured from the register
+values before edge k+1, and RVALID rises at edge k+1. A read is in progress
+from edge k until the R handshake, which is at edge k+2 at the earliest, and
+ARREADY returns after it. Back-to-back reads are therefore accepted at most
+once every three ``axi_clk`` cycles. A read whose data is captured at
+``axi_clk`` edge E returns the ``clk`` domain state after ``clk`` edge E-1.
 
 A write that clears STATUS bits or DROP_COUNT at ``axi_clk`` edge E takes
 effect at ``clk`` edge E+1. A command sampled at edge E or later leaves the bit
@@ -382,9 +386,14 @@ that sample two commands.
    * - AXI write to the UCODE word or CTRL that the sequencer reads
      - A command sampled at edge n uses the new value if the register was
        written at an edge up to n, and the old value otherwise.
-   * - AXI read and write of one register at the same edge
-     - The read returns the value before the write.
-   * - AXI read of STATUS, PC or DROP_COUNT at the edge at which it changes
+   * - AXI read of a register whose data is captured at the edge at which a
+       write changes it
+     - The read returns the value before the write. This includes a read and
+       a write whose handshakes all take place at one edge.
+   * - AXI read of a register written at the edge of its AR handshake
+     - The read returns the written value.
+   * - AXI read of STATUS, PC or DROP_COUNT whose data is captured at the
+       edge at which it changes
      - The read returns the value before that edge.
    * - STATUS clear written at ``axi_clk`` edge E and a command sampled at
        edge E or later that sets the bit
@@ -457,7 +466,8 @@ by each reset are listed in the Nilgiri-PIM Specification, section 6.
      - low at 2 consecutive ``axi_clk`` edges
      - AWREADY, WREADY, ARREADY, BVALID and RVALID are 0. Commands keep
        executing with LOOP_START 0. A write accepted at the last edge before
-       reset may or may not be performed and gets no response.
+       reset may or may not be performed and gets no response. A read whose R
+       handshake has not taken place by that edge gets no response.
      - The first access is accepted at the 3rd ``axi_clk`` edge after the pin
        rises, or at the 4th if the pin changed inside the setup window.
    * - ``trst_n``

@@ -467,6 +467,13 @@ Port                                     Budget    Inside    Path inside the blo
 ``tdo``                                  8 ns      2 ns      launched on the falling edge
 =======================================  ========  ========  ====================================
 
+In capture the AXI pins run on ``clk`` and take the tester's 500 ps, which
+leaves the 581 ps of the command pins. The slave therefore registers every AXI
+input ahead of any address decode. The read address is registered at the AR
+handshake, and the addressed register is selected from it in the next cycle
+(Nilgiri-PIM Interface, section 4.1). The outputs come from registers through
+the reset gating alone.
+
 The reset pins are sampled only by the first flip-flop of their
 ``pim_reset_sync`` and have no port budget. Their path is bounded by a maximum
 delay within the specification's 1.0 ns.

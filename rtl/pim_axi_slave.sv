@@ -177,6 +177,7 @@ module pim_axi_slave
   // Read channels
   // --------------------------------------------------------------------------
 
+  logic        ar_held;
   logic        r_pending;
   logic        ar_accept;
   logic [9:0]  ar_word;
@@ -184,11 +185,24 @@ module pim_axi_slave
   logic        read_hit;
   logic [31:0] r_data;
   logic [1:0]  r_resp;
+  logic        ar_clk;
   logic        r_clk;
 
-  assign ar_accept = s_axi_arvalid && !r_pending;
-  assign ar_word   = s_axi_araddr[11:2];
+  assign ar_accept = s_axi_arvalid && !ar_held && !r_pending;
 
+  // Address register
+  pim_clock_gate u_ar_gate (
+    .clk       (clk),
+    .enable    (ar_accept),
+    .scan_en   (scan_en),
+    .gated_clk (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_word <= s_axi_araddr[11:2];
+  end
+
+  // Read decode
   always_comb begin
     read_value = 32'd0;
     read_hit   = 1'b1;
@@ -205,9 +219,10 @@ module pim_axi_slave
     end
   end
 
+  // Read data and response
   pim_clock_gate u_r_gate (
     .clk       (clk),
-    .enable    (ar_accept),
+    .enable    (ar_held),
     .scan_en   (scan_en),
     .gated_clk (r_clk)
   );
@@ -218,13 +233,18 @@ module pim_axi_slave
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ar_held   <= 1'b0;
       r_pending <= 1'b0;
       r_resp    <= RESP_OKAY;
-    end else if (ar_accept) begin
-      r_pending <= 1'b1;
-      r_resp    <= read_hit ? RESP_OKAY : RESP_SLVERR;
-    end else if (s_axi_rready) begin
-      r_pending <= 1'b0;
+    end else begin
+      ar_held <= ar_accept;
+
+      if (ar_held) begin
+        r_pending <= 1'b1;
+        r_resp    <= read_hit ? RESP_OKAY : RESP_SLVERR;
+      end else if (s_axi_rready) begin
+        r_pending <= 1'b0;
+      end
     end
   end
 
@@ -238,7 +258,7 @@ module pim_axi_slave
   assign s_axi_wready  = !w_held && rst_n;
   assign s_axi_bvalid  = b_pending && rst_n;
   assign s_axi_bresp   = b_resp;
-  assign s_axi_arready = !r_pending && rst_n;
+  assign s_axi_arready = !ar_held && !r_pending && rst_n;
   assign s_axi_rvalid  = r_pending && rst_n;
   assign s_axi_rdata   = r_data;
   assign s_axi_rresp   = r_resp;
