@@ -17,6 +17,7 @@ include flow/pim_partition/backend.mk
 include tests/coverage.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
+include tests/bist/bist.mk
 include scripts/checks.mk
 include flow/nilgiri_pim/backend.mk
 
