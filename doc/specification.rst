@@ -569,10 +569,24 @@ Each macro counts the requirements' 1.2 mW, which is 4.8 mW per partition and
 energy of 1.345 pJ per clock edge, so power and IR analysis read a run-time
 copy of the view without internal energy and with timing unchanged.
 
-The static drop of each rail must stay within 3% at 1.25 times the workload's
-power. Static drop scales with current, so the limit is 2.4% at the workload's
-power, split into 0.4% for the partition and 2.0% for the top. These are the
-limits that sign-off checks at the workload's power.
+The static drop of each rail must stay within 3% at 1.25 times the peak power.
+Sign-off checks the drop at the workload's power against 0.4% for the
+partition and 2.0% for the top. Together these are 2.4%, the 3% limit divided
+by 1.25.
+
+The peak load is the loop of the testbench's ``workload`` run. In it all eight
+partitions multiply-add every column (MAD and ACC with every partition
+enabled) with random FP16 column values, one column every 16/LANES cycles, for
+256 columns. The sign-off power check averages the whole run, which also holds
+the resets, the microcode load over AXI4-Lite, the operand loads and the
+read-back, so the workload's power is below the peak and the shares above do
+not by themselves hold the 3% limit. ``make ir-peak`` therefore bounds the peak
+power from above by charging all standard-cell energy of the run to the loop's
+time, with every macro at its fixed 1.2 mW. Because the drop of a linear
+resistive grid is proportional to its current, each rail's worst drop at each
+level is scaled by 1.25 times that level's ratio of peak to workload power.
+The partition's and the top's scaled drops are added, since they stack, and
+the sum must stay within 3% per rail.
 
 Throughput and latency
 ----------------------

@@ -124,3 +124,48 @@ targets: flat-sessions
 	  --partition $(CHECKS_DIR)/layout/pim_partition.txt --top $(CHECKS_DIR)/layout/nilgiri_pim.txt
 
 checks: flat-timing clock-skew targets
+
+# ----------------------------------------------------------------------------
+# Static IR drop at 1.25 times peak power
+# ----------------------------------------------------------------------------
+# Reads both levels' sign-off folders, scales each rail's drop from the
+# workload's power to 1.25 times the peak power and adds the two levels.
+IR_PEAK_PARTITION ?= build/signoff/pim_partition
+IR_PEAK_TOP       ?= build/signoff/nilgiri_pim
+IR_PEAK_COLUMNS   := $(shell sed -n 's/^WORKLOAD_COLUMNS = \([0-9][0-9]*\)$$/\1/p' model/gen_vectors.py)
+IR_PEAK_BAD       := $(CHECKS_DIR)/ir_peak
+IR_PEAK           := $(PYTHON) scripts/ir_peak.py --columns $(IR_PEAK_COLUMNS)
+
+# $(1) copy of both levels' reports
+define ir_peak_copy
+	rm -rf $(1)
+	for level in $(IR_PEAK_PARTITION) $(IR_PEAK_TOP); do \
+	  mkdir -p $(1)/$$(basename $$level)/ir; \
+	  cp $$level/report.json $(1)/$$(basename $$level)/; \
+	  cp $$level/ir/VDD.log $$level/ir/VSS.log $(1)/$$(basename $$level)/ir/; \
+	done
+endef
+
+.PHONY: ir-peak
+
+# The check must fail on a top VDD drop eight times the real one, and on a
+# missing VSS report.
+ir-peak:
+	$(IR_PEAK) --partition $(IR_PEAK_PARTITION) --top $(IR_PEAK_TOP)
+	@$(call ir_peak_copy,$(IR_PEAK_BAD)/high)
+	@awk '/^Supply voltage/ { supply = $$4 } \
+	      /^Worstcase IR drop/ { drop = 8 * $$4; printf "Worstcase IR drop: %.2e V\n", drop; next } \
+	      /^Percentage drop/ { printf "Percentage drop  : %.2f %%\n", 100 * drop / supply; next } { print }' \
+	  $(IR_PEAK_TOP)/ir/VDD.log >$(IR_PEAK_BAD)/high/$(notdir $(IR_PEAK_TOP))/ir/VDD.log
+	@$(IR_PEAK) --partition $(IR_PEAK_BAD)/high/$(notdir $(IR_PEAK_PARTITION)) \
+	  --top $(IR_PEAK_BAD)/high/$(notdir $(IR_PEAK_TOP)) >$(IR_PEAK_BAD)/high.log 2>&1; \
+	  if grep -q "^VDD .* FAIL$$" $(IR_PEAK_BAD)/high.log; then \
+	    echo "ir-peak: top VDD drop times 8: $$(grep '^VDD ' $(IR_PEAK_BAD)/high.log | tr -s ' '), as it must"; \
+	  else cat $(IR_PEAK_BAD)/high.log; echo "ir-peak: a top VDD drop times 8 was not failed"; exit 1; fi
+	@$(call ir_peak_copy,$(IR_PEAK_BAD)/missing)
+	@rm $(IR_PEAK_BAD)/missing/$(notdir $(IR_PEAK_TOP))/ir/VSS.log
+	@$(IR_PEAK) --partition $(IR_PEAK_BAD)/missing/$(notdir $(IR_PEAK_PARTITION)) \
+	  --top $(IR_PEAK_BAD)/missing/$(notdir $(IR_PEAK_TOP)) >$(IR_PEAK_BAD)/missing.log 2>&1; \
+	  if grep -q "^ir_peak: FAIL, unreadable: .*VSS.log is missing" $(IR_PEAK_BAD)/missing.log; then \
+	    echo "ir-peak: without the top's VSS report: $$(cat $(IR_PEAK_BAD)/missing.log), as it must"; \
+	  else cat $(IR_PEAK_BAD)/missing.log; echo "ir-peak: a missing VSS report was not failed"; exit 1; fi
