@@ -168,39 +168,77 @@ signoff-top: $(NO_ENERGY_LIB)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The top's own views, one corner a session, and a folder with every view
-# that chip integration receives.
+# The top's own views are written one corner a session, from the same SDC
+# without port drivers as the partition's.
 NILGIRI_VIEWS_DIR := build/nilgiri_pim/abstract
 HANDOFF           := build/handoff
-
-$(NILGIRI_VIEWS_DIR)/nilgiri_pim_%.lib: build/nilgiri_pim/final/final.odb build/nilgiri_pim/final/final.spef \
-                                        flow/nilgiri_pim/abstract.tcl
-	@mkdir -p $(@D) build/nilgiri_pim/logs
-	NILGIRI_CORNER=$* NILGIRI_LIBS="$(call nilgiri_libs,$(CORNER_$*)) $(PARTITION_VIEWS)/pim_partition_$*.lib" \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/nilgiri_pim/abstract.tcl \
-	  > build/nilgiri_pim/logs/abstract_$*.log 2>&1 || { tail -20 build/nilgiri_pim/logs/abstract_$*.log; exit 1; }
 
 CORNER_slow    := SS
 CORNER_typical := TT
 CORNER_fast    := FF
 
+$(NILGIRI_VIEWS_DIR)/nilgiri_pim_%.lib: build/nilgiri_pim/final/final.odb build/nilgiri_pim/final/final.spef \
+                                        $(PARTITION_VIEWS)/pim_partition_%.lib flow/nilgiri_pim/abstract.tcl \
+                                        sdc/nilgiri_pim_func.sdc sdc/nilgiri_pim_common.sdc
+	@mkdir -p $(@D) build/nilgiri_pim/logs
+	@echo "nilgiri_pim: abstract_$*"
+	@NILGIRI_CORNER=$* NILGIRI_LIBS="$(call nilgiri_libs,$(CORNER_$*)) $(PARTITION_VIEWS)/pim_partition_$*.lib" \
+	  /usr/bin/time -f 'abstract_$* %e s' -o build/nilgiri_pim/logs/abstract_$*.time \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/nilgiri_pim/abstract.tcl \
+	  > build/nilgiri_pim/logs/abstract_$*.log 2>&1 || { tail -20 build/nilgiri_pim/logs/abstract_$*.log; exit 1; }
+
 $(NILGIRI_VIEWS_DIR)/nilgiri_pim.lef: $(NILGIRI_VIEWS_DIR)/nilgiri_pim_slow.lib
+
+# Every view is copied from the final databases and the views beside them,
+# checked for content and listed with its size and source. ASAP7 has one
+# extraction rule set, so each level has one SPEF for all three corners. The
+# SDCs keep the repository's layout, since they source their shared file by
+# its path from the project root.
+HANDOFF_PARTITION := build/pim_partition/final
+HANDOFF_TOP       := build/nilgiri_pim/final
+HANDOFF_SPEF      := extracted with rcx_patterns.rules, the kit's one rule set, for SS, TT and FF
 
 .PHONY: handoff
 handoff: partition-final partition-abstract nilgiri-final scan-shift-top \
+         $(SCAN_PARTITION_DIR)/scan_chains.txt $(SCAN_TOP_DIR)/scan_chains.txt \
          $(addprefix $(NILGIRI_VIEWS_DIR)/nilgiri_pim,.lef _slow.lib _typical.lib _fast.lib)
+	@echo "handoff: partition views against those the top was built on"
+	grep -E ' $(PARTITION_VIEWS)/pim_partition\.lef$$' $(NILGIRI_DIR)/hashes/scan.sha256 | sha256sum -c --quiet
+	grep -E ' $(PARTITION_VIEWS)/pim_partition_(slow|fast)\.lib$$' $(NILGIRI_DIR)/hashes/final.sha256 | sha256sum -c --quiet
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/pim_partition $(HANDOFF)/nilgiri_pim
+	mkdir -p $(HANDOFF)/pim_partition $(HANDOFF)/nilgiri_pim $(HANDOFF)/sdc
 	cp build/pim_partition/final/final.gds  $(HANDOFF)/pim_partition/pim_partition.gds
 	cp build/pim_partition/final/final.v    $(HANDOFF)/pim_partition/pim_partition.v
 	cp build/pim_partition/final/final.spef $(HANDOFF)/pim_partition/pim_partition.spef
-	cp build/pim_partition/final/scan_chains.txt $(HANDOFF)/pim_partition/pim_partition_scan_chains.txt
 	cp $(PARTITION_VIEWS)/pim_partition.lef $(PARTITION_VIEWS)/pim_partition_*.lib $(HANDOFF)/pim_partition/
-	cp sdc/pim_partition_*.sdc $(HANDOFF)/pim_partition/
+	cp $(SCAN_PARTITION_DIR)/scan_chains.txt $(HANDOFF)/pim_partition/pim_partition_scan_chains.txt
 	cp build/nilgiri_pim/final/final.gds  $(HANDOFF)/nilgiri_pim/nilgiri_pim.gds
 	cp build/nilgiri_pim/final/final.v    $(HANDOFF)/nilgiri_pim/nilgiri_pim.v
 	cp build/nilgiri_pim/final/final.spef $(HANDOFF)/nilgiri_pim/nilgiri_pim.spef
 	cp $(NILGIRI_VIEWS_DIR)/nilgiri_pim.lef $(NILGIRI_VIEWS_DIR)/nilgiri_pim_*.lib $(HANDOFF)/nilgiri_pim/
-	cp sdc/nilgiri_pim_*.sdc $(HANDOFF)/nilgiri_pim/
-	cp build/scan/nilgiri_pim/scan_chains.txt $(HANDOFF)/nilgiri_pim/nilgiri_pim_scan_chains.txt
-	ls -l $(HANDOFF)/*
+	cp $(SCAN_TOP_DIR)/scan_chains.txt $(HANDOFF)/nilgiri_pim/nilgiri_pim_scan_chains.txt
+	cp sdc/*.sdc $(HANDOFF)/sdc/
+	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) \
+	  "pim_partition/pim_partition.gds=$(HANDOFF_PARTITION)/final.def of final.odb, with the kit's cells" \
+	  "pim_partition/pim_partition.lef=$(HANDOFF_PARTITION)/final.odb, abstract" \
+	  "pim_partition/pim_partition_slow.lib=$(HANDOFF_PARTITION)/final.odb and final.spef, SS 0.63 V 100 C" \
+	  "pim_partition/pim_partition_typical.lib=$(HANDOFF_PARTITION)/final.odb and final.spef, TT 0.70 V 25 C" \
+	  "pim_partition/pim_partition_fast.lib=$(HANDOFF_PARTITION)/final.odb and final.spef, FF 0.77 V 0 C" \
+	  "pim_partition/pim_partition.v=$(HANDOFF_PARTITION)/final.odb, without taps and fill" \
+	  "pim_partition/pim_partition.spef=$(HANDOFF_PARTITION)/final.odb, $(HANDOFF_SPEF)" \
+	  "pim_partition/pim_partition_scan_chains.txt=$(HANDOFF_PARTITION)/final.v, traced" \
+	  "nilgiri_pim/nilgiri_pim.gds=$(HANDOFF_TOP)/final.def of final.odb, with pim_partition.gds and the kit's cells" \
+	  "nilgiri_pim/nilgiri_pim.lef=$(HANDOFF_TOP)/final.odb, abstract" \
+	  "nilgiri_pim/nilgiri_pim_slow.lib=$(HANDOFF_TOP)/final.odb and final.spef, SS 0.63 V 100 C" \
+	  "nilgiri_pim/nilgiri_pim_typical.lib=$(HANDOFF_TOP)/final.odb and final.spef, TT 0.70 V 25 C" \
+	  "nilgiri_pim/nilgiri_pim_fast.lib=$(HANDOFF_TOP)/final.odb and final.spef, FF 0.77 V 0 C" \
+	  "nilgiri_pim/nilgiri_pim.v=$(HANDOFF_TOP)/final.odb, without taps and fill" \
+	  "nilgiri_pim/nilgiri_pim.spef=$(HANDOFF_TOP)/final.odb, $(HANDOFF_SPEF)" \
+	  "nilgiri_pim/nilgiri_pim_scan_chains.txt=$(HANDOFF_TOP)/final.v and $(HANDOFF_PARTITION)/final.v, traced" \
+	  $(foreach sdc,$(wildcard sdc/*.sdc),"$(sdc)=repository, read from the hand-off folder")
+	@rm -rf $(HANDOFF)_empty; mkdir -p $(HANDOFF)_empty/pim_partition; touch $(HANDOFF)_empty/pim_partition/pim_partition_fast.lib
+	@if $(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF)_empty --check-only pim_partition/pim_partition_fast.lib=- 2>/dev/null; \
+	  then echo "handoff: an empty view passed the check"; exit 1; \
+	  else echo "handoff: an empty view fails the check, as it must"; fi
+	@rm -rf $(HANDOFF)_empty
+	cat $(HANDOFF)/MANIFEST

@@ -4,6 +4,70 @@ Nilgiri-PIM Integration Notes
 
 .. sectnum::
 
+Outline and pins
+================
+
+The block ``nilgiri_pim`` is a rectangle of 537.408 x 157.470 um, arranged
+as the Nilgiri-PIM Specification, section 4.2, describes. Partition p
+(57.024 x 127.440 um, orientation R0) has its origin at
+x = 4.32 + 67.392p um, y = 24.03 um. The LEF abstract blocks M1 to M9 over the
+whole outline.
+
+Every signal pin lies on the die edge. The following table gives the pins of
+each edge in order, as placed by the top floorplan and read from the final
+database. M5 pins are 0.024 um wide and 0.192 um deep, and M4 pins on the west
+edge are 0.192 um deep and 0.024 um wide. The east edge has no pins.
+
+=====  =====  ======  ==========================================================
+Edge   Layer  Pins    Order
+=====  =====  ======  ==========================================================
+North  M5     4,104   column pins, each straight above the partition pin it
+                      feeds or that drives it, from ``col_in_data[0]`` at
+                      x = 4.908 um to ``col_out_data[2047]`` at x = 532.476 um
+South  M5     181     ``clk`` at x = 268.716 um. To its west at a 0.960 um
+                      step ``rst_n``, ``cmd_valid``, ``cmd_data[0]`` to
+                      ``cmd_data[63]``. To its east at the same step
+                      ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite channels in
+                      the order AW, W, B, AR, R, each bus least significant
+                      bit first, ending with ``s_axi_rresp[1]`` at
+                      x = 378.156 um
+West   M4     92      from y = 1.020 um at a 0.192 um step ``trst_n``, ``tck``,
+                      ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``,
+                      ``scan_in[0]`` to ``scan_in[8]``, ``scan_out[0]`` to
+                      ``scan_out[75]``, ending at y = 18.492 um
+=====  =====  ======  ==========================================================
+
+Within partition p the 513 north pins run from west to east over four slices
+of 13.986 um. Slice m carries the 16-bit column values 2m, 2m+1, 2m+8 and 2m+9,
+each as its 16 ``col_in_data`` bits followed by the 16 ``col_out_data`` bits
+of the same value, least significant bit first. ``col_out_valid[p]`` ends
+slice 1, at the centre of the partition. Top bit 256p+b is partition bit b.
+
+The partition abstract has its 513 column pins on the north edge in the same
+order and 73 pins on the south edge, all on M5. ``clk`` is at x = 28.524 um.
+The operation bus lies to its west, from ``op_valid`` at x = 0.924 um to
+``rst_n``, and the BIST status and test pins to its east, from ``op_bist`` to
+``scan_out[8]`` at x = 56.124 um. The order of each group is that of the
+partition's floorplan script.
+
+Power and bumps
+===============
+
+The block has one supply, VDD, and its ground VSS. Their pins are the M9
+straps of the top's mesh, 1.6 um wide and running over the full height, VSS
+at x = 1.54 + 6k um (90 straps) and VDD at x = 4.54 + 6k um (89 straps). The
+supply is 0.63 V, 0.70 V and 0.77 V at the SS, TT and FF corners of the timing
+models.
+
+The chip's bumps are expected on a 50 um grid from (25, 25) um, in columns
+i = 0 to 10 and rows j = 0 to 2, with VDD where i + j is even and VSS where it
+is odd. That gives 17 VDD and 16 VSS bumps over the block. Each 16 um pad must
+reach the M9 straps under it, since the IR analysis feeds the grid at points
+every 4 um along those straps. With these sources the static drop was 0.505%
+in the top (``top_final`` run) and 0.203% in the partition (``partition_final``
+run) at the workload's power. The chip's drop up to the bumps comes on top of
+these figures.
+
 Clocks
 ======
 
@@ -15,6 +79,22 @@ are timed as synchronous. The block's SDC gives ``axi_clk`` a source latency of
 ``axi_clk`` at its pin 30 to 120 ps after the rising edge of ``clk`` at its pin,
 at all corners. ``tck`` runs at up to 50 MHz and is asynchronous to both.
 While ``test_mode`` is 1 the ``axi_clk`` pin is not used.
+
+The top's timing models carry the clock insertion delay from each clock pin
+as ``max_clock_tree_path`` and ``min_clock_tree_path``. The maximum values for
+a rising edge are given in the following table (``handoff`` run).
+
+===========  ======  ======  ======
+Clock        SS      TT      FF
+===========  ======  ======  ======
+``clk``      571 ps  416 ps  325 ps
+``axi_clk``  523 ps  382 ps  300 ps
+===========  ======  ======  ======
+
+The minimum values in the same models spread further below the maximum than
+the register arrivals measured on the layout (``top_final`` run), and the
+difference has not been traced, so a chip clock tree should be balanced to
+the maximum.
 
 Resets
 ======
@@ -56,8 +136,16 @@ of all eight partitions, and ``scan_in[0]`` to ``scan_in[3]`` also feed the
 top chains. ``scan_out[9p+k]`` carries chain k of partition p and
 ``scan_out[72+j]`` top chain j. With the same values at their inputs, the eight
 partitions give equal responses to one stimulus, so a partition whose response
-differs is named by its own pins. The chain lengths and orders are given in the
-scan chain description that comes with the hand-off views.
+differs is named by its own pins.
+
+The scan chain description of each level comes with the hand-off views. It
+lists every chain with its scan input and output pins, its flip-flops, lockup
+latches and length, then every element in shift order with its kind and its
+clock branch. The top's description also maps each partition chain to its
+top pins. A partition chain holds 238 or 239 flip-flops and 2 to 15 lockup
+latches, and a top chain 327 to 329 flip-flops and 19 to 40 latches
+(``handoff`` run). Every SDFHx1 inverts from SI to QN, so a chain inverts
+once for each flip-flop.
 
 Every partition chain ends on a lockup latch that is open while ``clk`` is
 low, so its ``scan_out`` pin changes half a period after the rising edge.
@@ -81,7 +169,8 @@ follows.
 #. Reload the VRF contents that the program needs, since the run leaves every
    entry at +0.
 
-The TAP registers are described in the Nilgiri-PIM Interface, section 5.
+The scan sequences are given in the Nilgiri-PIM TAP Register Map, and the
+run itself in the Nilgiri-PIM Memory BIST.
 
 Lane count
 ==========
@@ -95,17 +184,91 @@ command sampled at edge n is sampled at edge n+13, and no multiplicand hazard
 occurs at any accepted spacing. The hand-off views are built for one value, and
 the parameter is never overridden at an instance.
 
+Timing models
+=============
+
+Each level has a Liberty model at each of the three corners in the following
+table. Each model was written by ``write_timing_model`` in an OpenROAD session
+of its own with only that corner's cell libraries loaded, from the final
+database, its SPEF and the ``func`` SDC, with ``test_mode`` and ``scan_en``
+left free and no port drivers. The top's model reads the partition's model of
+the same corner.
+
+======  ==========  ======  ===========  ======================================
+Corner  Cells       VDD     Temperature  Use in sign-off
+======  ==========  ======  ===========  ======================================
+SS      LVT, SLVT   0.63 V  100 C        setup and hold, with 5% OCV
+TT      LVT, SLVT   0.70 V  25 C         clock slew and power
+FF      LVT, SLVT   0.77 V  0 C          setup and hold, with 5% OCV
+======  ==========  ======  ===========  ======================================
+
+The models are valid at these corners only. ASAP7 has one extraction rule set
+(``rcx_patterns.rules``), so one SPEF of each level serves all three corners.
+The sign-off command's own SS, TT and FF extractions of the same databases
+have the same resistances and capacitances as the hand-off SPEF, which differs
+from them only in name escaping (``handoff`` run).
+
+The models hold scalar setup and hold margins at the input pins, clock to
+output delays as tables over the output load, and the clock insertion delays.
+``write_timing_model`` sets the SDC's derates aside, so the models carry no
+OCV, and the chip must apply its own. No port driver was set, because the
+clock port's driver would have entered every arc (10 ps at FF in the
+``handoff`` run). The source latency that the SDC gives ``axi_clk`` does not
+enter the models, since a model written with it at 0 was the same, so the
+chip times its own ``axi_clk`` lag against the bound of section 3. The arcs
+assume the clocks of ``func``. Scan shift and
+capture use the same arcs, except for the partitions' ``scan_out``, whose
+arcs start at the falling clock edge. The port budgets that the chip must
+meet are given in the Nilgiri-PIM Specification, section 9.1.
+
+The models are views of the best routed databases. The partition is signed
+off and the top is not, and the top's open misses stand in the sign-off
+pending list with their figures.
+
+Register-file view
+==================
+
+The kit gives ``fakeregfile_64x64`` a timing view at the typical corner only,
+and no layout. The following items rest on that view, and their figures are
+estimates.
+
+* Setup and hold of the partition's paths into and out of the 32 macros. The
+  typical view is used at SS and FF alike, with 10% derate each way in
+  sign-off, and the macro pins need 50 ps of hold at every corner.
+* The MBIST run at 900 MHz, whose reads and writes take the same paths.
+* Power and IR drop, which count the specification's 1.2 mW per macro in place
+  of the view's energy.
+
+No port path of either level passes through a macro, so the interface timing
+of the hand-off models does not rest on the view. The macro cells in both GDS
+files are empty, and the chip must take the macro's layout from its supplier.
+
 Hand-off views
 ==============
 
-The Makefile builds the following views of the top and of the partition.
+``make handoff`` writes the views into ``build/handoff``, checks that each
+file exists, is not empty and names its design, and writes a MANIFEST with each
+file's size and source and a SHA256SUMS file. It fails when a view is missing
+or empty, and when the partition's views differ from those that the top's
+final database was built on. The views are listed in the following table.
 
-* GDS and LEF of the top, and the partition's abstract (LEF)
-* Liberty timing models of the partition and the top
-* the final Verilog netlist and SPEF of each level
-* the SDC of each mode (func, shift, capture, mbist)
-* the scan chain description and the BIST description
-* the TAP register map (Nilgiri-PIM Interface, section 5)
+==============================  ===================================================
+Folder                          Views
+==============================  ===================================================
+``pim_partition``               GDS, LEF abstract, Liberty at SS, TT and FF,
+                                netlist, SPEF, scan chain description
+``nilgiri_pim``                 GDS with the partitions merged, LEF abstract,
+                                Liberty at SS, TT and FF, netlist, SPEF, scan
+                                chain description
+``sdc``                         SDC of the modes ``func``, ``shift``, ``capture``
+                                and ``mbist`` at both levels, and the shared file
+                                of each level
+==============================  ===================================================
 
-Timing through the ``fakeregfile_64x64`` macros rests on the kit's typical-only
-view of the macro, and the figures that depend on it are estimates.
+The SDCs are the project's own files. They read their shared file by its
+path from the hand-off folder and use ``at_mean_arrival`` from the sign-off
+command's ``sdc.tcl``, which sets each port budget against the register
+nearest the mean clock arrival. They are read from the hand-off folder as the
+working directory. The netlists leave out tap and fill cells. The BIST
+description and the TAP register map are the Nilgiri-PIM Memory BIST and the
+Nilgiri-PIM TAP Register Map.

@@ -126,6 +126,17 @@ $(SCAN_PARTITION_FAULT)/final.v: $(SCAN_PARTITION_DIR)/inputs.sha256 tests/scan/
 $(SCAN_PARTITION_FAULT)/obj/Vscan_shift_tb: $(SCAN_PARTITION_FAULT)/final.v $(SCAN_PARTITION_DIR)/obj/Vscan_shift_tb
 	$(call scan_verilate,$(SCAN_PARTITION_FAULT),$(SCAN_PARTITION_DIR),$<)
 
+# The hand-off description is traced from the final netlist, with each chain's
+# pins and length, and must list the stitched description's elements in its
+# order.
+$(SCAN_PARTITION_DIR)/scan_chains.txt: $(SCAN_PARTITION_DIR)/inputs.sha256 tests/scan/scan_netlist.py
+	$(PYTHON) tests/scan/scan_netlist.py trace --top pim_partition --chains 9 --output-base 0 \
+	  --netlist $(SCAN_PARTITION_NETLIST) --description $@.new
+	cmp -s <(grep -v '^#' $@.new | awk '{print $$1, $$2, $$3, $$4}') \
+	       <(grep -v '^#' $(SCAN_PARTITION_DESCRIPTION) | awk '{print $$1, $$2, $$3, $$4}') \
+	  || { echo "scan: the traced chains differ from $(SCAN_PARTITION_DESCRIPTION)"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 scan-shift-partition: $(SCAN_PARTITION_DIR)/obj/Vscan_shift_tb $(SCAN_PARTITION_FAULT)/obj/Vscan_shift_tb
 	@echo "scan: $(SCAN_PARTITION_NETLIST) against $(SCAN_PARTITION_DESCRIPTION)"
 	echo "- $(SCAN_PARTITION_DESCRIPTION) 0 9" >$(SCAN_PARTITION_DIR)/units.txt

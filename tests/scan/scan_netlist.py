@@ -304,6 +304,47 @@ def reach(net, connectivity, modules):
     return found
 
 
+def source_port(net, connectivity, module):
+    # Back through buffers and inverters to the input port that drives a net
+    while net in connectivity.driver:
+        instance, _ = connectivity.driver[net]
+        if not re.match(r"(BUF|INV|HB)", instance.master):
+            return None
+        net = connectivity.find(instance.pins["A"][0])
+    for port, direction in module.directions.items():
+        if direction != "input":
+            continue
+        if port in module.ranges:
+            msb, lsb = module.ranges[port]
+            for i in range(min(msb, lsb), max(msb, lsb) + 1):
+                if connectivity.find(f"{port}[{i}]") == net:
+                    return f"{port}[{i}]"
+        elif connectivity.find(port) == net:
+            return port
+    return None
+
+
+def block_chains(module, modules, connectivity):
+    # Chains of hardened blocks, from their scan pins to the top's ports
+    rows = []
+    for instance in module.instances:
+        if instance.master not in modules or "scan_in" not in instance.pins:
+            continue
+        inputs = pin_bits(instance, "scan_in", modules)
+        outputs = pin_bits(instance, "scan_out", modules)
+        for chain in range(len(inputs)):
+            net_in = inputs.get(f"scan_in[{chain}]")
+            net_out = outputs.get(f"scan_out[{chain}]")
+            source = source_port(connectivity.find(net_in), connectivity, module) if net_in else None
+            ports = [name for kind, name in reach(connectivity.find(net_out), connectivity, modules)
+                     if kind == "port"] if net_out else []
+            if source is None or len(ports) != 1:
+                raise NetlistError(f"{instance.name} chain {chain}: scan_in from {source}, "
+                                   f"scan_out to {ports or 'no port'}")
+            rows.append((instance.name, chain, source, ports[0]))
+    return rows
+
+
 def clock_branch(net, connectivity):
     while net in connectivity.driver:
         instance, _ = connectivity.driver[net]
@@ -345,13 +386,23 @@ def trace(modules, top, netlists, inputs, output_base, description):
             if position > 100000:
                 raise NetlistError(f"chain {chain} does not end")
         sizes.append((chain, position, flops))
+    blocks = block_chains(module, modules, connectivity)
 
     with open(description, "w") as out:
         out.write(f"# scan_chains.txt written by tests/scan/scan_netlist.py from {' and '.join(netlists)}\n")
         out.write("# Every SDFHx1 inverts (SI to QN) and every DLLx1 passes its data through.\n")
-        out.write("# Columns: chain, position, kind, instance, clock net before the tree\n")
+        out.write("#\n# Chains of this level: chain, scan input, scan output, flip-flops, lockup latches, length\n")
+        for chain, length, flops in sizes:
+            out.write(f"#   {chain:3d}  {f'scan_in[{chain}]':<12} {f'scan_out[{output_base + chain}]':<13}"
+                      f" {flops:5d} {length - flops:4d} {length:5d}\n")
+        if blocks:
+            out.write("#\n# Chains of hardened blocks, listed in their own descriptions: instance, chain,"
+                      " scan input, scan output\n")
+            for name, chain, source, port in blocks:
+                out.write(f"#   {name:<14} {chain:3d}  {source:<12} {port}\n")
+        out.write("#\n# Columns: chain, position, kind, instance, clock net before the tree\n")
         out.write("\n".join(lines) + "\n")
-    return sizes
+    return sizes, blocks
 
 
 # ----------------------------------------------------------------------------
@@ -441,10 +492,12 @@ def main():
             count = write_taps(modules, args.top, args.out_dir, held)
             print(f"scan_netlist: {count} scan elements in {args.top}")
         else:
-            sizes = trace(modules, args.top, args.netlist, range(args.chains), args.output_base,
-                          args.description)
+            sizes, blocks = trace(modules, args.top, args.netlist, range(args.chains), args.output_base,
+                                  args.description)
             for chain, length, flops in sizes:
                 print(f"scan_netlist: chain {chain}: {flops} flops, {length - flops} lockups")
+            if blocks:
+                print(f"scan_netlist: {len(blocks)} chains of hardened blocks reach the ports")
     except (NetlistError, KeyError, ValueError, IndexError) as error:
         print(f"scan_netlist: error: {error}", file=sys.stderr)
         return 1

@@ -12,7 +12,8 @@ count came nearest the specification's estimate.
 
 ![Routed top: eight partitions side by side](runs/top_final.png)
 
-The specification, interface, integration notes and review table are in `doc/`.
+The specification, interface, integration notes, memory BIST description, TAP register
+map and review table are in `doc/`.
 
 ## Status
 
@@ -112,7 +113,7 @@ checkout.
 | `make flat-timing`, `make clock-skew`, `make targets` | flat timing, skew and insertion across the hierarchy, and the targets sign-off does not measure |
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make coverage` | line and branch coverage at both levels |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan chain descriptions in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC and scan chain descriptions of both levels in `build/handoff/`, with a manifest; fails on a missing or empty view |
 | `make images` | the placement pictures in `runs/` |
 
 Required tools: `signoff` (the project's sign-off command; only SIGNOFF PASS signs off),
