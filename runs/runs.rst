@@ -158,6 +158,17 @@ until global and detailed routing are run.
      - 0
      - 13,344 own cells, 71.6%
 
+   * - `handoff`_
+     - 6c6d564
+     - both
+     - hand-off views from the final databases
+     - +26.4 (partition), -24.7 (top capture), SS, read from the hand-off SDCs
+     -
+     - +17.9, +18.2 (SS)
+     -
+     -
+     - 26 views
+
 .. _lanes_choice: lanes_choice.rst
 .. _partition_route: partition_route.rst
 .. _partition_final: partition_final.rst
@@ -168,3 +179,4 @@ until global and detailed routing are run.
 .. _top_place: top_place.rst
 .. _supply_check: supply_check.rst
 .. _ir_floorplan: ir_floorplan.rst
+.. _handoff: handoff.rst
