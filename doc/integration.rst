@@ -216,10 +216,10 @@ clock port's driver would have entered every arc (10 ps at FF in the
 ``handoff`` run). The source latency that the SDC gives ``axi_clk`` does not
 enter the models, since a model written with it at 0 was the same, so the
 chip times its own ``axi_clk`` lag against the bound of section 3. The arcs
-assume the clocks of ``func``. Scan shift and
-capture use the same arcs, except for the partitions' ``scan_out``, whose
-arcs start at the falling clock edge. The port budgets that the chip must
-meet are given in the Nilgiri-PIM Specification, section 9.1.
+assume the clocks of ``func``. Scan shift and capture use the same arcs, and
+the partitions' ``scan_out`` arcs start at the falling clock edge. The port
+budgets that the chip must meet are given in the Nilgiri-PIM Specification,
+section 9.1.
 
 The models are views of the best routed databases. The partition is signed
 off and the top is not, and the top's open misses stand in the sign-off
@@ -266,9 +266,11 @@ Folder                          Views
 ==============================  ===================================================
 
 The SDCs are the project's own files. They read their shared file by its
-path from the hand-off folder and use ``at_mean_arrival`` from the sign-off
-command's ``sdc.tcl``, which sets each port budget against the register
-nearest the mean clock arrival. They are read from the hand-off folder as the
-working directory. The netlists leave out tap and fill cells. The BIST
-description and the TAP register map are the Nilgiri-PIM Memory BIST and the
-Nilgiri-PIM TAP Register Map.
+path from the hand-off folder, so that folder must be the working directory.
+They use ``at_mean_arrival`` from the sign-off command's ``sdc.tcl``, which
+sets each port budget against the register nearest the mean clock arrival,
+and propagate the clocks only when ``::clock_tree_built`` is 1 before they
+are read. The eight mode files were read that way with the hand-off
+netlists, SPEF and SS models (``handoff`` run). The netlists leave out tap and
+fill cells. The BIST description and the TAP register map are the
+Nilgiri-PIM Memory BIST and the Nilgiri-PIM TAP Register Map.
