@@ -39,14 +39,13 @@ other 13     BYPASS        BYPASS     1        0                         no effe
 ===========  ============  =========  =======  ========================  ======================
 
 The BYPASS codes are 0000, 0010 to 0111 and 1010 to 1111. The bit fields of
-each data register are listed in the following table. The IDCODE fields are
-those of the Nilgiri-PIM Interface, section 5.2.
+each data register are listed in the following table.
 
 =============  ========  =========  ==============================================
 Register       Bits      Field      Content
 =============  ========  =========  ==============================================
-IDCODE         [31:0]    IDCODE     version 1, part number 0x0001, manufacturer
-                                    0x000, bit 0 fixed at 1
+IDCODE         [31:0]    IDCODE     fields of the Nilgiri-PIM Interface,
+                                    section 5.2
 START          [0]       START      run request, acted on at its rising edge
 STATUS         [31:0]    FAIL       bit 4p+m for macro m of partition p, 0 while
                                     DONE is 0 (Nilgiri-PIM Memory BIST,
