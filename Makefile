@@ -7,7 +7,7 @@ PYTHON     ?= python3
 NUM_CORES  ?= 4
 export NUM_CORES
 
-.PHONY: all test function vectors model-check lane-test alt-lanes-copy bench-alt-lanes synth-alt-lanes early mutants ci ci-flow images signoff clean
+.PHONY: all test function vectors model-check lane-test alt-lanes-copy bench-alt-lanes synth-alt-lanes early mutants ci ci-flow images images-place images-final signoff clean
 
 all: test
 
@@ -117,7 +117,9 @@ ci: test ci-flow
 # ----------------------------------------------------------------------------
 # Layout pictures for runs/ and the README
 # ----------------------------------------------------------------------------
-images:
+images: images-place images-final
+
+images-place:
 	IMAGE_DB=build/pim_partition/results/3_place.odb IMAGE_RESOLUTION=0.25 IMAGE_FILE=build/partition_place_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/layout_image.tcl >build/image_partition.log 2>&1
 	IMAGE_DB=build/nilgiri_pim/results/3_place.odb IMAGE_RESOLUTION=0.5 IMAGE_FILE=runs/top_place.png \
@@ -125,6 +127,24 @@ images:
 	convert build/partition_place_full.png -colors 16 runs/partition_place.png
 	test -s runs/partition_place.png
 	test -s runs/top_place.png
+
+# Routed pictures: the partition's macro boxes are written first and drawn
+# into each partition of the top.
+PICTURE_DIR := build/pictures
+
+images-final: build/pim_partition/final/final.odb build/nilgiri_pim/final/final.odb flow/layout_picture.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=build/pim_partition/final/final.odb PICTURE_PIXELS_PER_UM=4 PICTURE_FILE=$(PICTURE_DIR)/partition.svg \
+	  PICTURE_MACROS_OUT=$(PICTURE_DIR)/partition_macros.txt \
+	  openroad -exit -no_init -no_splash -threads 1 flow/layout_picture.tcl >$(PICTURE_DIR)/partition.log 2>&1
+	PICTURE_DB=build/nilgiri_pim/final/final.odb PICTURE_PIXELS_PER_UM=2 PICTURE_FILE=$(PICTURE_DIR)/top.svg \
+	  PICTURE_MACROS=$(PICTURE_DIR)/partition_macros.txt \
+	  openroad -exit -no_init -no_splash -threads 1 flow/layout_picture.tcl >$(PICTURE_DIR)/top.log 2>&1
+	grep -q macro $(PICTURE_DIR)/partition_macros.txt
+	convert $(PICTURE_DIR)/partition.svg -colors 32 runs/partition_final.png
+	convert $(PICTURE_DIR)/top.svg -colors 32 runs/top_final.png
+	test -s runs/partition_final.png
+	test -s runs/top_final.png
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels

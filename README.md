@@ -114,7 +114,7 @@ checkout.
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make coverage` | line and branch coverage at both levels |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC and scan chain descriptions of both levels in `build/handoff/`, with a manifest; fails on a missing or empty view |
-| `make images` | the placement pictures in `runs/` |
+| `make images` | the placement pictures and the routed pictures (cells, partitions with their register files, top supply straps, pins) in `runs/` |
 
 Required tools: `signoff` (the project's sign-off command; only SIGNOFF PASS signs off),
 OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
