@@ -20,6 +20,7 @@ module nilgiri_pim_tb;
   localparam int          BIST_WRITES       = 5 * ENTRIES;   // writes of March C- per macro
   localparam int          MACROS            = 4 * PARTITIONS;
   localparam int          ERROR_LIMIT       = 25;
+  localparam int          AXI_EDGES         = 2;             // clk edges per axi_clk cycle
 
   localparam real         AXI_CLOCK_LAG_NS  = 0.040;
   localparam real         TCK_PERIOD_NS     = 20.0;
@@ -1457,6 +1458,103 @@ module nilgiri_pim_tb;
   // AXI
   // --------------------------------------------------------------------------
 
+  int unsigned meetings_at_capture = 0;
+  int unsigned meetings_at_address = 0;
+  int unsigned meetings_at_one_edge = 0;
+
+  // The read data is captured one axi_clk cycle after the AR handshake and
+  // holds every write performed up to the AR edge, but not one performed at
+  // the capture edge. BVALID marks the edge at which the write is performed.
+  task automatic read_meets_write(input logic [11:0] addr, input int address_delay,
+                                  input int data_delay, input int read_delay);
+    axi_result_t write_result;
+    axi_result_t read_result;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [2:0]  sticky_before;
+    string       meeting;
+
+    if (addr == CTRL_ADDR) begin
+      data      = {27'($urandom), loop_start_model ^ 5'($urandom_range(1, 31))};
+      old_value = {27'd0, loop_start_model};
+      new_value = {27'd0, data[4:0]};
+    end else if (addr == STATUS_ADDR) begin
+      data          = 32'h2;
+      old_value     = status_expected();
+      sticky_before = sticky_model;
+      apply_register_write(addr, data, 4'hF);
+      new_value     = status_expected();
+      sticky_model  = sticky_before;
+    end else begin
+      old_value = ucode_model[addr[6:2]];
+      data      = old_value ^ $urandom_range(1, 32'hFFFF_FFFF);
+      new_value = data;
+    end
+
+    fork
+      u_axi.write(addr, data, 4'hF, write_result, address_delay, data_delay, 0);
+      u_axi.read(addr, read_result, 0, read_delay);
+    join
+    if (!write_result.done || !read_result.done) begin
+      report_error($sformatf("AXI write and read of %03h: no response", addr));
+      return;
+    end
+    apply_register_write(addr, data, 4'hF);
+
+    if (write_result.valid_edge == read_result.address_edge + AXI_EDGES) begin
+      meeting = "written at the edge that captures the read data";
+      meetings_at_capture++;
+      if (write_result.address_edge == read_result.address_edge &&
+          write_result.data_edge == read_result.address_edge) begin
+        meeting = "AW, W and AR handshakes at one edge";
+        meetings_at_one_edge++;
+      end
+    end else if (write_result.valid_edge == read_result.address_edge) begin
+      meeting = "written at the edge of the AR handshake";
+      meetings_at_address++;
+    end else begin
+      meeting = $sformatf("written %0d edges after the AR handshake",
+                          int'(write_result.valid_edge) - int'(read_result.address_edge));
+    end
+
+    expected = write_result.valid_edge <= read_result.address_edge ? new_value : old_value;
+    if (read_result.data !== expected) begin
+      report_error($sformatf("%03h %s (AW %0d, W %0d, AR %0d, written %0d): read %08h, expected the %s value %08h",
+                             addr, meeting, write_result.address_edge, write_result.data_edge,
+                             read_result.address_edge, write_result.valid_edge, read_result.data,
+                             expected === new_value ? "new" : "old", expected));
+    end
+  endtask
+
+  // Each read is presented in the cycle after the previous R handshake.
+  task automatic check_read_spacing();
+    axi_result_t previous;
+    axi_result_t result;
+    int          index;
+    int          delay;
+
+    u_axi.read(INFO_ADDR, previous);
+    for (int i = 0; i < 12; i++) begin
+      index = $urandom_range(0, UCODE_WORDS - 1);
+      delay = i < 6 ? 0 : $urandom_range(0, 3);
+      u_axi.read(12'(4 * index), result, delay, 0, 1'b1);
+      if (result.address_edge != previous.response_edge + AXI_EDGES) begin
+        report_error($sformatf("read %0d: AR handshake at edge %0d, expected %0d, the edge after the previous R handshake",
+                               i, result.address_edge, previous.response_edge + AXI_EDGES));
+      end
+      if (i < 6 && result.address_edge != previous.address_edge + 3 * AXI_EDGES) begin
+        report_error($sformatf("back-to-back reads accepted at edges %0d and %0d, expected three axi_clk cycles apart",
+                               previous.address_edge, result.address_edge));
+      end
+      if (result.data !== ucode_model[index]) begin
+        report_error($sformatf("back-to-back read of UCODE[%0d]: %08h, expected %08h", index, result.data, ucode_model[index]));
+      end
+      previous = result;
+    end
+  endtask
+
   task automatic check_register_map();
     axi_result_t write_result;
     axi_result_t read_result;
@@ -1508,28 +1606,20 @@ module nilgiri_pim_tb;
     register_write(DROP_COUNT_ADDR, $urandom);
     expect_register(DROP_COUNT_ADDR, 32'h0, "DROP_COUNT after a write");
 
-    // Same-edge read and write
-    data = $urandom;
-    fork
-      u_axi.write(12'h024, data, 4'hF, write_result);
-      u_axi.read(12'h024, read_result);
-    join
-    if (!write_result.done || !read_result.done || read_result.data !== ucode_model[9] ||
-        write_result.address_edge != read_result.address_edge) begin
-      report_error($sformatf("UCODE read and write at edge %0d/%0d: read %08h, expected the old %08h",
-                             read_result.address_edge, write_result.address_edge, read_result.data, ucode_model[9]));
+    // Read latency and spacing
+    check_read_spacing();
+
+    // Reads meeting writes on one address
+    for (int read_delay = 0; read_delay < 4; read_delay++) begin
+      for (int address_delay = 0; address_delay < 3; address_delay++) begin
+        for (int data_delay = 0; data_delay < 3; data_delay++) begin
+          read_meets_write(12'h024, address_delay, data_delay, read_delay);
+          read_meets_write(CTRL_ADDR, address_delay, data_delay, read_delay);
+        end
+      end
     end
-    apply_register_write(12'h024, data, 4'hF);
-    expect_register(12'h024, data, "UCODE[9] after the same-edge write");
-    fork
-      u_axi.write(CTRL_ADDR, 32'h0000_000A, 4'hF, write_result);
-      u_axi.read(CTRL_ADDR, read_result);
-    join
-    if (read_result.data !== 32'h0) begin
-      report_error($sformatf("CTRL read at the edge of a write returned %08h, expected the old 0", read_result.data));
-    end
-    apply_register_write(CTRL_ADDR, 32'h0000_000A, 4'hF);
-    expect_register(CTRL_ADDR, 32'h0000_000A, "CTRL after the same-edge write");
+    expect_register(12'h024, ucode_model[9], "UCODE[9] after the meeting writes");
+    expect_register(CTRL_ADDR, {27'd0, loop_start_model}, "CTRL after the meeting writes");
     register_write(CTRL_ADDR, 32'h0);
 
     // Address and data apart, late ready
@@ -1593,9 +1683,6 @@ module nilgiri_pim_tb;
   endtask
 
   task automatic test_axi();
-    axi_result_t write_result;
-    axi_result_t read_result;
-
     check_register_map();
 
     // Program A runs while program B is written
@@ -1630,16 +1717,22 @@ module nilgiri_pim_tb;
     expect_status("STATUS after a command one cycle after another");
     register_write(STATUS_ADDR, 32'h0);
     expect_status("STATUS after writing 0");
-    fork
-      u_axi.write(STATUS_ADDR, 32'h2, 4'hF, write_result);
-      u_axi.read(STATUS_ADDR, read_result);
-    join
-    if (!read_result.done || read_result.data !== status_expected()) begin
-      report_error($sformatf("STATUS read at the edge of its clear: %08h, expected %08h",
-                             read_result.data, status_expected()));
+    for (int read_delay = 0; read_delay < 3; read_delay++) begin
+      for (int delays = 0; delays < 3; delays++) begin
+        if (read_delay + delays > 0) begin
+          send_close_pair(step_command(8'($urandom)), step_command(8'hFF));
+          drain();
+        end
+        read_meets_write(STATUS_ADDR, delays == 1, delays == 2, read_delay);
+      end
     end
-    apply_register_write(STATUS_ADDR, 32'h2, 4'hF);
     expect_status("STATUS after clearing SPACING");
+    $display("reads met writes %0d times at the capture edge (%0d with all handshakes at one edge), %0d at the AR edge",
+             meetings_at_capture, meetings_at_one_edge, meetings_at_address);
+    if (meetings_at_capture == 0 || meetings_at_address == 0 || meetings_at_one_edge == 0) begin
+      report_error($sformatf("reads met writes %0d times at the capture edge, %0d at the AR edge, %0d with all handshakes at one edge",
+                             meetings_at_capture, meetings_at_address, meetings_at_one_edge));
+    end
     traffic_hold = 1'b0;
 
     // Multiplicand hazard

@@ -89,6 +89,7 @@ module pim_axi_master
     bit          response_held;
     logic [1:0]  held_resp;
     int unsigned coming_edge;
+    int unsigned written_edge;
     int          cycle;
     int          waited;
 
@@ -97,6 +98,7 @@ module pim_axi_master
     result.data          = '0;
     result.address_edge  = 0;
     result.data_edge     = 0;
+    result.valid_edge    = 0;
     result.response_edge = 0;
     address_done         = 1'b0;
     data_done            = 1'b0;
@@ -134,6 +136,9 @@ module pim_axi_master
       end
       response_held = bvalid && !bready;
       held_resp     = bresp;
+      if (bvalid && result.valid_edge == 0) begin
+        result.valid_edge = clock_edge - 1;
+      end
 
       address_now  = awvalid && awready;
       data_now     = wvalid && wready;
@@ -159,6 +164,12 @@ module pim_axi_master
         awvalid              = 1'b0;
         wvalid               = 1'b0;
         bready               = 1'b0;
+        written_edge         = result.address_edge > result.data_edge ? result.address_edge : result.data_edge;
+        written_edge         = written_edge + 2;
+        if (result.valid_edge != written_edge) begin
+          report_error($sformatf("AXI write to %03h: BVALID rose at edge %0d, expected %0d, the first axi_clk edge after the AW and W handshakes (%0d, %0d)",
+                                 addr, result.valid_edge, written_edge, result.address_edge, result.data_edge));
+        end
         return;
       end
       if (address_done && data_done) begin
@@ -179,9 +190,12 @@ module pim_axi_master
   // Read
   // --------------------------------------------------------------------------
 
+  // at_once: the caller is at a falling edge and ARVALID rises in this cycle
   task automatic read(input  logic [11:0] addr,
                       output axi_result_t result,
-                      input  int          response_delay = 0);
+                      input  int          response_delay = 0,
+                      input  int          address_delay  = 0,
+                      input  bit          at_once        = 1'b0);
     bit          address_done;
     bit          address_now;
     bit          response_now;
@@ -197,6 +211,7 @@ module pim_axi_master
     result.data          = '0;
     result.address_edge  = 0;
     result.data_edge     = 0;
+    result.valid_edge    = 0;
     result.response_edge = 0;
     address_done         = 1'b0;
     response_held        = 1'b0;
@@ -205,7 +220,9 @@ module pim_axi_master
     cycle                = 0;
     waited               = 0;
 
-    @(negedge axi_clk);
+    if (!at_once) begin
+      @(negedge axi_clk);
+    end
     araddr = addr;
     arprot = 3'($urandom);
 
@@ -216,11 +233,14 @@ module pim_axi_master
         return;
       end
 
-      arvalid = !address_done;
+      arvalid = !address_done && cycle >= address_delay;
       rready  = address_done && waited >= response_delay;
 
       if (rvalid && !address_done) begin
         report_error($sformatf("AXI read of %03h: RVALID before the address handshake", addr));
+      end
+      if (arready && address_done) begin
+        report_error($sformatf("AXI read of %03h: ARREADY high while the read is in progress", addr));
       end
       if (response_held && !rvalid) begin
         report_error($sformatf("AXI read of %03h: RVALID dropped before RREADY", addr));
@@ -231,6 +251,9 @@ module pim_axi_master
       response_held = rvalid && !rready;
       held_data     = rdata;
       held_resp     = rresp;
+      if (rvalid && result.valid_edge == 0) begin
+        result.valid_edge = clock_edge - 1;
+      end
 
       address_now  = arvalid && arready;
       response_now = rvalid && rready;
@@ -251,13 +274,17 @@ module pim_axi_master
         result.response_edge = coming_edge;
         arvalid              = 1'b0;
         rready               = 1'b0;
+        if (result.valid_edge != result.address_edge + 2) begin
+          report_error($sformatf("AXI read of %03h: RVALID rose at edge %0d, expected %0d, one axi_clk cycle after the AR handshake at %0d",
+                                 addr, result.valid_edge, result.address_edge + 2, result.address_edge));
+        end
         return;
       end
       if (address_done) begin
         waited++;
       end
       cycle++;
-      if (cycle > TIMEOUT_CYCLES + response_delay) begin
+      if (cycle > TIMEOUT_CYCLES + address_delay + response_delay) begin
         report_error($sformatf("AXI read of %03h: no response after %0d cycles", addr, cycle));
         arvalid = 1'b0;
         rready  = 1'b0;

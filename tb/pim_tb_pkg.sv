@@ -41,6 +41,7 @@ package pim_tb_pkg;
     logic [31:0] data;
     int unsigned address_edge;
     int unsigned data_edge;
+    int unsigned valid_edge;
     int unsigned response_edge;
   } axi_result_t;
 
