@@ -573,31 +573,34 @@ def case_accumulate(lanes):
 WORKLOAD_COLUMNS = 256
 
 
+# Every multiplicand and addend is a register file entry of random values,
+# and no scalar register is used, since a scalar gives a lane one value in
+# every cycle of a column. No multiplicand is written by the command just
+# before it, so the loop keeps the full rate at 8 lanes.
 def case_workload(lanes):
     body = [
-        Instruction(ACC, dst=16, srca=0),
-        Instruction(MAD, dst=20, srca=1, srcb=16),
-        Instruction(ACC, dst=17, srca=1, a_scalar=True),
-        Instruction(MAD, dst=21, srca=2, a_scalar=True, srcb=17),
-        Instruction(ACC, dst=18, srca=2),
-        Instruction(MAD, dst=22, srca=3, srcb=4, b_scalar=True),
-        Instruction(ACC, dst=19, srca=3),
-        Instruction(MAD, dst=23, srca=5, a_scalar=True, srcb=20),
-        Instruction(ACC, dst=16, srca=1),
-        Instruction(ACC, dst=18, srca=6, a_scalar=True, end=True),
+        Instruction(MAD, dst=8, srca=0, srcb=1),
+        Instruction(ACC, dst=16, srca=2),
+        Instruction(MAD, dst=9, srca=8, srcb=3),
+        Instruction(ACC, dst=17, srca=1),
+        Instruction(MAD, dst=10, srca=2, srcb=9),
+        Instruction(ACC, dst=18, srca=8),
+        Instruction(MAD, dst=11, srca=10, srcb=8),
+        Instruction(ACC, dst=19, srca=0),
+        Instruction(MAD, dst=12, srca=11, srcb=17),
+        Instruction(ACC, dst=16, srca=3, end=True),
     ]
-    program = [Instruction(LDS)]
-    program += [Instruction(LD, dst=entry) for entry in (0, 1, 2, 3, 16, 17, 18, 19)]
+    program = [Instruction(LD, dst=entry) for entry in (0, 1, 2, 3, 16, 17, 18, 19)]
     loop_start = len(program)
     program += body
     read_back_slot = len(program)
-    program += read_back([0, 1, 2, 3] + list(range(16, 24)))
+    program += read_back([0, 1, 2, 3] + list(range(8, 13)) + list(range(16, 20)))
     case = Case('workload', lanes, program, loop_start=loop_start)
 
     case.steps(loop_start)
     case.steps(WORKLOAD_COLUMNS)
     case.jump(read_back_slot)
-    case.steps(12)
+    case.steps(13)
     return case
 
 

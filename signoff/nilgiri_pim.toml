@@ -39,6 +39,16 @@ gds   = "build/pim_partition/final/final.gds"
 lib   = { slow = "$views/pim_partition_slow.lib", fast = "$views/pim_partition_fast.lib", typical = "$views/pim_partition_typical.lib" }
 
 # ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+# Power and IR take the workload run's activity over its full-rate
+# multiply-add loop alone, which is the specification's peak load. The
+# supply sources of this table come from the generated power include.
+[power]
+from_ns = "workload_loop_start_ns"
+to_ns   = "workload_loop_end_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -30,6 +30,15 @@ model = ["tb/pim_vrf_trace_pkg.sv", "sim/fakeregfile_64x64.sv"]
 lib   = { slow = "build/views/fakeregfile_64x64_no_energy.lib", fast = "build/views/fakeregfile_64x64_no_energy.lib", typical = "build/views/fakeregfile_64x64_no_energy.lib" }
 
 # ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+# Power and IR take the workload run's activity over its full-rate
+# multiply-add loop alone, which is the specification's peak load.
+[power]
+from_ns = "workload_loop_start_ns"
+to_ns   = "workload_loop_end_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -21,6 +21,7 @@ module nilgiri_pim_tb;
   localparam int          MACROS            = 4 * PARTITIONS;
   localparam int          ERROR_LIMIT       = 25;
   localparam int          AXI_EDGES         = 2;             // clk edges per axi_clk cycle
+  localparam int          LOOP_COLUMNS      = 256;           // columns of the workload's full-rate loop
 
   localparam real         AXI_CLOCK_LAG_NS  = 0.040;
   localparam real         TCK_PERIOD_NS     = 20.0;
@@ -296,6 +297,14 @@ module nilgiri_pim_tb;
   bit               accepted_before    = 1'b0;
   int unsigned      last_accepted_edge = 0;
   recent_write_t    recent_writes [$];
+
+  // Multiply-adds in all eight partitions, one a column
+  int unsigned      run_first_edge  = 0;
+  int unsigned      run_last_edge   = 0;
+  int unsigned      run_columns     = 0;
+  int unsigned      loop_first_edge = 0;
+  int unsigned      loop_last_edge  = 0;
+  int unsigned      loop_columns    = 0;
 
   // Core reset history, in clk edges
   bit               core_pin_low   = 1'b1;
@@ -593,7 +602,8 @@ module nilgiri_pim_tb;
 
     // Jump
     if (command.data[0]) begin
-      pc_model = command.data[5:1];
+      pc_model    = command.data[5:1];
+      run_columns = 0;
       return;
     end
 
@@ -602,6 +612,22 @@ module nilgiri_pim_tb;
     pc_model = word[23] ? loop_start_model : pc_model + 5'd1;
     op       = word[2:0];
     mask     = command.data[13:6];
+
+    if ((op == OP_MAD || op == OP_ACC) && mask == 8'hFF && !optional) begin
+      if (run_columns == 0 || edge_at != run_last_edge + PARTS) begin
+        run_first_edge = edge_at;
+        run_columns    = 0;
+      end
+      run_last_edge = edge_at;
+      run_columns++;
+      if (run_columns > loop_columns) begin
+        loop_first_edge = run_first_edge;
+        loop_last_edge  = run_last_edge;
+        loop_columns    = run_columns;
+      end
+    end else begin
+      run_columns = 0;
+    end
 
     if (LANES == 8 && (op == OP_MUL || op == OP_MAD || op == OP_ACC) && !word[21]) begin
       foreach (recent_writes[i]) begin
@@ -1310,6 +1336,16 @@ module nilgiri_pim_tb;
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE workload_start_ns %.3f", edge_time_ns(start_edge));
     $display("FIGURE workload_end_ns %.3f", edge_time_ns(completion_edges[completion_edges.size() - 1]));
+
+    // Power window, from the edge that samples the loop's first column to
+    // one column interval after its last
+    $display("FIGURE workload_loop_columns %0d", loop_columns);
+    $display("FIGURE workload_loop_start_ns %.3f", edge_time_ns(loop_first_edge + COLUMN_DELAY));
+    $display("FIGURE workload_loop_end_ns %.3f", edge_time_ns(loop_last_edge + COLUMN_DELAY + PARTS));
+    if (loop_columns < LOOP_COLUMNS) begin
+      report_error($sformatf("workload: %0d columns multiply-added in all eight partitions at the full rate, the peak load needs %0d",
+                             loop_columns, LOOP_COLUMNS));
+    end
     if (cycles_per_column > PARTS + 0.001) begin
       report_error($sformatf("workload: %.3f cycles per column, the specification's rate is one per %0d",
                              cycles_per_column, PARTS));
