@@ -570,23 +570,34 @@ energy of 1.345 pJ per clock edge, so power and IR analysis read a run-time
 copy of the view without internal energy and with timing unchanged.
 
 The static drop of each rail must stay within 3% at 1.25 times the peak power.
-Sign-off checks the drop at the workload's power against 0.4% for the
-partition and 2.0% for the top. Together these are 2.4%, the 3% limit divided
-by 1.25.
+Sign-off checks the drop at the peak power against 0.4% for the partition and
+2.0% for the top. Together these are 2.4%, the 3% limit divided by 1.25.
 
 The peak load is the loop of the testbench's ``workload`` run. In it all eight
 partitions multiply-add every column (MAD and ACC with every partition
-enabled) with random FP16 column values, one column every 16/LANES cycles, for
-256 columns. The sign-off power check averages the whole run, which also holds
-the resets, the microcode load over AXI4-Lite, the operand loads and the
-read-back, so the workload's power is below the peak and the shares above do
-not by themselves hold the 3% limit. ``make ir-peak`` therefore bounds the peak
-power from above by charging all standard-cell energy of the run to the loop's
-time, with every macro at its fixed 1.2 mW. Because the drop of a linear
-resistive grid is proportional to its current, each rail's worst drop at each
-level is scaled by 1.25 times that level's ratio of peak to workload power.
-The partition's and the top's scaled drops are added, since they stack, and
-the sum must stay within 3% per rail.
+enabled), one column every 16/LANES cycles, for 256 columns. The column values
+are random FP16 normals, and every multiplicand and addend is a VRF entry of
+random values. The loop rewrites eight of its twelve operand entries, and no
+two consecutive commands use the same multiplicand or addend entry. No scalar
+register is used, because a scalar gives a lane one value in every cycle of a
+column and would leave its operand inputs still.
+
+The run prints the loop's window as the figures ``workload_loop_start_ns`` and
+``workload_loop_end_ns``. The window starts at the edge that samples the first
+column of the loop and ends one column interval after the edge that samples its
+last, which is 1,024 cycles at 4 lanes. The run fails if fewer than 256
+consecutive columns are multiply-added in all eight partitions at the full
+rate. The sign-off power check of both levels takes its activity over this
+window alone, so the power that it reports, and at which the IR check runs, is
+the peak power. The resets, the microcode load over AXI4-Lite, the operand
+loads and the read-back lie outside the window.
+
+``make ir-peak`` reads both levels' sign-off reports and scales each rail's
+worst drop by exactly 1.25, because the drop of a linear resistive grid is
+proportional to its current. The partition's and the top's scaled drops are
+added, since they stack, and the sum must stay within 3% per rail. The check
+fails when a report is missing or cannot be read, and when a level's power was
+not averaged over the loop's window.
 
 Throughput and latency
 ----------------------

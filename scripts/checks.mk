@@ -128,13 +128,12 @@ checks: flat-timing clock-skew targets
 # ----------------------------------------------------------------------------
 # Static IR drop at 1.25 times peak power
 # ----------------------------------------------------------------------------
-# Reads both levels' sign-off folders, scales each rail's drop from the
-# workload's power to 1.25 times the peak power and adds the two levels.
+# Reads both levels' sign-off folders, whose power is taken over the
+# workload's loop, scales each rail's drop by 1.25 and adds the two levels.
 IR_PEAK_PARTITION ?= build/signoff/pim_partition
 IR_PEAK_TOP       ?= build/signoff/nilgiri_pim
-IR_PEAK_COLUMNS   := $(shell sed -n 's/^WORKLOAD_COLUMNS = \([0-9][0-9]*\)$$/\1/p' model/gen_vectors.py)
 IR_PEAK_BAD       := $(CHECKS_DIR)/ir_peak
-IR_PEAK           := $(PYTHON) scripts/ir_peak.py --columns $(IR_PEAK_COLUMNS)
+IR_PEAK           := $(PYTHON) scripts/ir_peak.py
 
 # $(1) copy of both levels' reports
 define ir_peak_copy
@@ -148,8 +147,8 @@ endef
 
 .PHONY: ir-peak
 
-# The check must fail on a top VDD drop eight times the real one, and on a
-# missing VSS report.
+# The check must fail on a top VDD drop eight times the real one, on a
+# missing VSS report and on a partition power averaged over more than the loop.
 ir-peak:
 	$(IR_PEAK) --partition $(IR_PEAK_PARTITION) --top $(IR_PEAK_TOP)
 	@$(call ir_peak_copy,$(IR_PEAK_BAD)/high)
@@ -169,3 +168,12 @@ ir-peak:
 	  if grep -q "^ir_peak: FAIL, unreadable: .*VSS.log is missing" $(IR_PEAK_BAD)/missing.log; then \
 	    echo "ir-peak: without the top's VSS report: $$(cat $(IR_PEAK_BAD)/missing.log), as it must"; \
 	  else cat $(IR_PEAK_BAD)/missing.log; echo "ir-peak: a missing VSS report was not failed"; exit 1; fi
+	@$(call ir_peak_copy,$(IR_PEAK_BAD)/window)
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"]["workload_ns"] *= 1.5; json.dump(report, open(sys.argv[1], "w"))' \
+	  $(IR_PEAK_BAD)/window/$(notdir $(IR_PEAK_PARTITION))/report.json
+	@$(IR_PEAK) --partition $(IR_PEAK_BAD)/window/$(notdir $(IR_PEAK_PARTITION)) \
+	  --top $(IR_PEAK_BAD)/window/$(notdir $(IR_PEAK_TOP)) >$(IR_PEAK_BAD)/window.log 2>&1; \
+	  if grep -q "^ir_peak: FAIL, unreadable: .*not over the loop's window" $(IR_PEAK_BAD)/window.log; then \
+	    echo "ir-peak: with the partition's power over 1.5 times the window: $$(cat $(IR_PEAK_BAD)/window.log), as it must"; \
+	  else cat $(IR_PEAK_BAD)/window.log; echo "ir-peak: a power outside the loop's window was not failed"; exit 1; fi

@@ -28,7 +28,7 @@ LOG_FIELDS = {
     "pct":    r"^Percentage drop\s*:\s*(\S+)\s*%",
 }
 
-FIGURES = ("power_mw", "macro_power_mw", "workload_ns", "bench_column_cycles", "period_clk_ns")
+FIGURES = ("power_mw", "workload_ns", "bench_workload_loop_start_ns", "bench_workload_loop_end_ns")
 
 
 def number(text, what):
@@ -78,6 +78,16 @@ def read_level(folder):
         if value is None:
             raise Unreadable(f"{path} has no figure {key}")
         figures[key] = number(str(value), f"{path} {key}")
+
+    # The power must be the loop's alone, averaged over the bench's window
+    window_ns = figures["bench_workload_loop_end_ns"] - figures["bench_workload_loop_start_ns"]
+    if window_ns <= 0:
+        raise Unreadable(f"{path}: loop window of {window_ns:.3f} ns")
+    if abs(figures["workload_ns"] - window_ns) > 0.001 * window_ns:
+        raise Unreadable(f"{path}: power averaged over {figures['workload_ns']:.3f} ns, "
+                         f"not over the loop's window of {window_ns:.3f} ns")
+    figures["window_ns"] = window_ns
+
     logs = {rail: read_ir_log(os.path.join(folder, "ir", f"{rail}.log"), rail) for rail in RAILS}
 
     # Both rails are judged against the positive supply
@@ -96,24 +106,12 @@ def read_level(folder):
 
 
 # ----------------------------------------------------------------------------
-# Peak power
+# Stacked drop
 # ----------------------------------------------------------------------------
-# The power check averages the whole workload run, but its columns arrive at
-# the full rate only in the loop. Charging all cell energy of the run to the
-# loop's time bounds the loop's power from above. Macros count a fixed power.
-def cell_peak_ratio(figures, columns):
-    loop_ns = columns * figures["bench_column_cycles"] * figures["period_clk_ns"]
-    if not 0 < loop_ns <= figures["workload_ns"]:
-        raise Unreadable(f"loop of {columns} columns is {loop_ns:.1f} ns, "
-                         f"the run {figures['workload_ns']:.1f} ns")
-    return figures["workload_ns"] / loop_ns, loop_ns
-
-
 def main():
     parser = argparse.ArgumentParser(description="Stacked static IR drop at 1.25 times peak power")
     parser.add_argument("--partition", required=True, help="the partition's sign-off folder")
     parser.add_argument("--top", required=True, help="the top's sign-off folder")
-    parser.add_argument("--columns", required=True, type=int, help="full-rate columns of the workload's loop")
     parser.add_argument("--margin", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     args = parser.parse_args()
@@ -123,36 +121,24 @@ def main():
         top, top_logs, top_supply = read_level(args.top)
         if abs(supply - top_supply) > 1e-6:
             raise Unreadable(f"supplies differ: {supply} V and {top_supply} V")
-
-        ratio, loop_ns = cell_peak_ratio(partition, args.columns)
-        top_ratio, _ = cell_peak_ratio(top, args.columns)
-        partition_peak = partition["macro_power_mw"] + \
-            (partition["power_mw"] - partition["macro_power_mw"]) * ratio
-        # The top's macros are the eight partitions, at their own run's power
-        top_peak = top["macro_power_mw"] * partition_peak / partition["power_mw"] + \
-            (top["power_mw"] - top["macro_power_mw"]) * top_ratio
-        partition_scale = args.margin * partition_peak / partition["power_mw"]
-        top_scale = args.margin * top_peak / top["power_mw"]
     except Unreadable as error:
         print(f"ir_peak: FAIL, unreadable: {error}")
         return 1
 
-    print(f"ir_peak: workload run {partition['workload_ns']:.1f} ns, loop of {args.columns} columns "
-          f"{loop_ns:.1f} ns, cell power bound x{ratio:.3f}")
-    print(f"{'level':<16}{'workload mW':>12}{'peak mW':>10}{'scale':>8}")
-    print(f"{'pim_partition':<16}{partition['power_mw']:>12.2f}{partition_peak:>10.2f}{partition_scale:>8.3f}")
-    print(f"{'nilgiri_pim':<16}{top['power_mw']:>12.2f}{top_peak:>10.2f}{top_scale:>8.3f}")
+    print(f"{'level':<16}{'window ns':>10}{'peak mW':>10}{'scale':>8}")
+    for name, figures in (("pim_partition", partition), ("nilgiri_pim", top)):
+        print(f"{name:<16}{figures['window_ns']:>10.1f}{figures['power_mw']:>10.2f}{args.margin:>8.3f}")
     print(f"{'rail':<6}{'partition %':>12}{'top %':>8}{f'partition {args.margin}x %':>19}{f'top {args.margin}x %':>13}"
           f"{'stacked %':>11}{'limit %':>9}")
     failures = 0
     for rail in RAILS:
         partition_pct = partition_logs[rail]["drop_pct"]
         top_pct = top_logs[rail]["drop_pct"]
-        stacked = partition_pct * partition_scale + top_pct * top_scale
+        stacked = args.margin * (partition_pct + top_pct)
         passed = stacked <= args.limit_pct
         failures += not passed
-        print(f"{rail:<6}{partition_pct:>12.3f}{top_pct:>8.3f}{partition_pct * partition_scale:>19.3f}"
-              f"{top_pct * top_scale:>13.3f}{stacked:>11.3f}{args.limit_pct:>9.2f}  {'PASS' if passed else 'FAIL'}")
+        print(f"{rail:<6}{partition_pct:>12.3f}{top_pct:>8.3f}{args.margin * partition_pct:>19.3f}"
+              f"{args.margin * top_pct:>13.3f}{stacked:>11.3f}{args.limit_pct:>9.2f}  {'PASS' if passed else 'FAIL'}")
     print(f"ir_peak: {'FAIL' if failures else 'PASS'} at {args.margin} times peak power, of {supply} V")
     return 1 if failures else 0
 
