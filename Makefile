@@ -151,10 +151,12 @@ images-final: build/pim_partition/final/final.odb build/nilgiri_pim/final/final.
 # ----------------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run gives every
 # verdict. Once the partition's views exist its checks run beside the top's
-# flow. The target fails at the end if any step failed.
+# flow. The stacked IR drop needs both levels' sign-off reports, so it runs
+# last. The target fails at the end if any step failed.
 SIGNOFF_PARTITION_STEPS  := partition-final partition-abstract
 SIGNOFF_PARTITION_CHECKS := scan-shift-partition signoff-partition
-SIGNOFF_TOP_STEPS        := nilgiri-final scan-shift-top flat-timing clock-skew targets fourstate coverage signoff-top
+SIGNOFF_TOP_STEPS        := nilgiri-final scan-shift-top bist-final-top flat-timing clock-skew targets fourstate coverage signoff-top
+SIGNOFF_FINAL_STEPS      := ir-peak
 SIGNOFF_FAILED           := build/signoff_failed.txt
 
 signoff: $(NO_ENERGY_LIB)
@@ -170,6 +172,7 @@ signoff: $(NO_ENERGY_LIB)
 	run_steps $(SIGNOFF_PARTITION_CHECKS) & \
 	run_steps $(SIGNOFF_TOP_STEPS); \
 	wait; \
+	run_steps $(SIGNOFF_FINAL_STEPS); \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' <$(SIGNOFF_FAILED))"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
