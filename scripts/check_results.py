@@ -89,13 +89,26 @@ def flat_timing(args):
             hold_wns = number(figures, "hold_wns_ps")
             hold_tns = number(figures, "hold_tns_ps")
             crossing = [figures["setup_crossing_wns_ps"][0], figures["hold_crossing_wns_ps"][0]]
+            untimed = int(figures["untimed_pins"][0])
         except (KeyError, IndexError, ValueError) as error:
             verdict.unreadable(label, f"figure {error}")
             continue
         if figures["top_spef"][0] == "none":
             print(f"note: {label} without the top's SPEF")
+        # A register that a clock reaches with no arrival has untimed paths.
+        verdict.line(f"{label} clock pins without arrival", f"{untimed}", "0", untimed == 0)
         verdict.line(f"{label} setup WNS/TNS ps", f"{setup_wns:.1f} / {setup_tns:.1f}", ">= 0", setup_wns >= 0)
         verdict.line(f"{label} hold WNS/TNS ps", f"{hold_wns:.1f} / {hold_tns:.1f}", ">= 0", hold_wns >= 0)
+        for key in sorted(key for key in figures if key.startswith("port ") and key.endswith(" reference")):
+            print(f"{'':<4}{key.split()[1]} port budgets from {figures[key][0]}")
+        if "setup_top_wns_ps" in figures:
+            print(f"{'':<4}top alone: setup {figures['setup_top_wns_ps'][0]} ps, hold {figures['hold_top_wns_ps'][0]} ps;"
+                  f" inside the partitions: setup {figures['setup_inside_wns_ps'][0]} ps,"
+                  f" hold {figures['hold_inside_wns_ps'][0]} ps")
+        for label in ("setup", "hold"):
+            if f"{label}_worst_path" in figures:
+                print(f"{'':<4}worst {label}: {' '.join(figures[f'{label}_worst_path'])},"
+                      f" {figures[f'{label}_failing'][0]} failing endpoints")
         print(f"{'':<4}worst across a partition boundary: setup {crossing[0]} ps, hold {crossing[1]} ps"
               f" ({args.dir}/{mode}_{corner}/crossing.rpt)")
     return verdict

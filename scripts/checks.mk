@@ -28,18 +28,27 @@ FLAT_CORNERS            ?= slow fast
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-CHECKS_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The sign-off's views of each corner: every Vt flavor, the sequential cells
+# with unconditional clock-gate arcs, and the register file's typical view
+# as power and sign-off read it.
+CHECKS_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_VIEW_DIR   := $(CHECKS_DIR)/libs
+REGISTER_FILE_LIB ?= build/views/fakeregfile_64x64_no_energy.lib
 
-checks_libs      = $(foreach vt,LVT SLVT,$(addprefix $(CHECKS_LIB_DIR)/asap7sc7p5t_, \
+checks_libs      = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECKS_LIB_DIR)/asap7sc7p5t_, \
                      AO_$(vt)_$(1)_nldm_211120.lib.gz \
                      INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                      OA_$(vt)_$(1)_nldm_211120.lib.gz \
-                     SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-                     SEQ_$(vt)_$(1)_nldm_220123.lib)) \
-                   $(CHECKS_LIB_DIR)/fakeregfile_64x64.lib
+                     SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+                     $(CHECKS_VIEW_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                   $(REGISTER_FILE_LIB)
 
 CHECKS_LIBS_slow := $(call checks_libs,SS)
 CHECKS_LIBS_fast := $(call checks_libs,FF)
+
+$(CHECKS_VIEW_DIR)/asap7sc7p5t_SEQ_%.lib: $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_%.lib scripts/icg_arc_lib.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/icg_arc_lib.py $< $@
 
 # ----------------------------------------------------------------------------
 # Top netlist from the database
@@ -59,7 +68,8 @@ $(CHECKS_DIR)/top/nilgiri_pim.v: $(CHECK_TOP_DB) scripts/export_netlist.tcl
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
                    $(CHECKS_DIR)/flat/$(mode)_$(corner)/figures.txt))
 FLAT_INPUTS   := $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
-                 $(wildcard $(FLAT_SDC_DIR)/nilgiri_pim_*.sdc) scripts/flat_load.tcl scripts/flat_session.tcl
+                 $(wildcard $(FLAT_SDC_DIR)/nilgiri_pim_*.sdc) scripts/flat_load.tcl scripts/flat_session.tcl \
+                 $(CHECKS_LIBS_slow) $(CHECKS_LIBS_fast)
 
 flat_mode   = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
@@ -123,7 +133,34 @@ targets: flat-sessions
 	$(CHECKS_JUDGE) targets \
 	  --partition $(CHECKS_DIR)/layout/pim_partition.txt --top $(CHECKS_DIR)/layout/nilgiri_pim.txt
 
-checks: flat-timing clock-skew targets
+# ----------------------------------------------------------------------------
+# Broken input, which must fail
+# ----------------------------------------------------------------------------
+# A copy of the SDCs clocks shift at 1 ns. Its session must run to the end
+# and the judge must fail it on setup, not on a missing figure.
+FLAT_BROKEN_DIR := $(CHECKS_DIR)/broken
+
+.PHONY: flat-timing-broken
+
+flat-timing-broken: $(CHECKS_LIBS_slow)
+	@rm -rf $(FLAT_BROKEN_DIR); mkdir -p $(FLAT_BROKEN_DIR)/sdc
+	@cp $(FLAT_SDC_DIR)/nilgiri_pim_*.sdc $(FLAT_BROKEN_DIR)/sdc/
+	@sed -i 's/^create_clock -name clk -period 10000 /create_clock -name clk -period 1000  /' \
+	  $(FLAT_BROKEN_DIR)/sdc/nilgiri_pim_shift.sdc
+	@test "$$(diff $(FLAT_SDC_DIR)/nilgiri_pim_shift.sdc $(FLAT_BROKEN_DIR)/sdc/nilgiri_pim_shift.sdc | grep -c '^<')" -eq 1
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing \
+	  CHECKS_DIR=$(FLAT_BROKEN_DIR) CHECKS_VIEW_DIR=$(CHECKS_VIEW_DIR) FLAT_SDC_DIR=$(FLAT_BROKEN_DIR)/sdc \
+	  FLAT_MODES=shift FLAT_CORNERS=slow >$(FLAT_BROKEN_DIR)/judge.log 2>&1; \
+	  status=$$?; grep -E "^flat |^ +worst|^flat-timing:" $(FLAT_BROKEN_DIR)/judge.log; \
+	  if [ $$status -ne 0 ] && grep -qE "^flat shift slow setup .*FAIL$$" $(FLAT_BROKEN_DIR)/judge.log \
+	     && ! grep -q unreadable $(FLAT_BROKEN_DIR)/judge.log; then \
+	    echo "flat-timing-broken: shift at 1 ns fails on setup, as it must"; \
+	  else \
+	    echo "flat-timing-broken: the broken run did not fail on setup, see $(FLAT_BROKEN_DIR)/judge.log"; \
+	    exit 1; \
+	  fi
+
+checks: flat-timing flat-timing-broken clock-skew targets
 
 # ----------------------------------------------------------------------------
 # Static IR drop at 1.25 times peak power

@@ -27,6 +27,10 @@ set figures [open $out/figures.part w]
 puts $figures "mode             $mode"
 puts $figures "corner           $corner"
 puts $figures "top_spef         [expr {$::env(FLAT_TOP_SPEF) eq "" ? "none" : $::env(FLAT_TOP_SPEF)}]"
+foreach reference [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $reference ,] clock pin
+  puts $figures "port $clock reference $pin"
+}
 
 # ============================================================================
 # Slack
@@ -35,6 +39,58 @@ puts $figures "setup_wns_ps     [ps [sta::worst_slack -max]]"
 puts $figures "setup_tns_ps     [ps [sta::total_negative_slack -max]]"
 puts $figures "hold_wns_ps      [ps [sta::worst_slack -min]]"
 puts $figures "hold_tns_ps      [ps [sta::total_negative_slack -min]]"
+
+# Worst path and failing endpoints, to set beside the sign-off's. A search
+# frees the paths of the one before, so names are taken at once.
+set report [open $out/failing.rpt w]
+puts $report "Failing endpoints, $mode mode, $corner corner"
+foreach {delay label} {max setup min hold} {
+  set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  puts $figures [format "%-16s %s -> %s" ${label}_worst_path \
+                   [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  set failing [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 \
+                 -endpoint_path_count 1 -sort_by_slack]
+  puts $figures [format "%-16s %d" ${label}_failing [llength $failing]]
+  foreach path $failing {
+    set start [get_full_name [get_property $path startpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    puts $report [format "%-6s %9s  %-12s %-12s %s -> %s" $label [ps [get_property $path slack]] \
+                    [owner $start] [owner $end] $start $end]
+  }
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Paths within one level
+# ----------------------------------------------------------------------------
+# The top's own paths are the ones that the sign-off times in full, through
+# the partitions' timing views, so they are set beside its figures. Paths
+# inside a partition compare with the partition's own sign-off.
+set top_starts   [all_inputs]
+set top_ends     [all_outputs]
+set inside_starts {}
+set inside_ends   {}
+foreach pin [all_registers -clock_pins] {
+  if {[owner [get_full_name $pin]] eq "top"} {
+    lappend top_starts $pin
+  } else {
+    lappend inside_starts $pin
+  }
+}
+foreach pin [all_registers -data_pins] {
+  if {[owner [get_full_name $pin]] eq "top"} {
+    lappend top_ends $pin
+  } else {
+    lappend inside_ends $pin
+  }
+}
+foreach {delay label} {max setup min hold} {
+  foreach {level starts ends} [list top $top_starts $top_ends inside $inside_starts $inside_ends] {
+    set path [lindex [find_timing_paths -path_delay $delay -from $starts -to $ends \
+                        -group_path_count 1 -sort_by_slack] 0]
+    puts $figures [format "%-16s %s" ${label}_${level}_wns_ps [expr {$path eq "" ? "none" : [ps [get_property $path slack]]}]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Paths across a partition boundary
@@ -127,6 +183,7 @@ puts $pins "# clock kind owner latency_ps pin"
 set latency   {}
 set values    {}
 set unclocked 0
+set untimed   0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_64x64" ? "macro" : "register"}]
@@ -137,6 +194,7 @@ foreach pin [all_registers -clock_pins] {
   foreach clock $names {
     set arrival [edge_arrival $pin $clock]
     if {$arrival eq ""} {
+      incr untimed
       continue
     }
     set value [expr {$arrival - [dict get $clocks $clock root]}]
@@ -148,6 +206,7 @@ foreach pin [all_registers -clock_pins] {
 }
 close $pins
 puts $figures "unclocked_pins   $unclocked"
+puts $figures "untimed_pins     $untimed"
 
 proc spread {list} {
   return [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
