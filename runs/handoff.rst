@@ -4,7 +4,7 @@ Hand-off views
 
 ``make handoff NUM_CORES=2 SCAN_JOBS=2`` was run on the databases of the
 ``partition_final`` run and of the ``top_final`` run after its ECO, first on
-the working tree that became 6c6d564 and then at 6c6d564 itself. No back-end
+the working tree that became 465f5f9 and then at 465f5f9 itself. No back-end
 stage was run again. The second run took 13 s, since every view was up to
 date.
 
@@ -27,7 +27,7 @@ old one only in those source line attributes.
 
 The run wrote 26 views. Its manifest reads::
 
-    # MANIFEST written by scripts/handoff_manifest.py, commit 6c6d564
+    # MANIFEST written by scripts/handoff_manifest.py, commit 465f5f9
     pim_partition/pim_partition.gds                 44816192  build/pim_partition/final/final.def of final.odb, ...
     pim_partition/pim_partition.lef                    97682  build/pim_partition/final/final.odb, abstract
     pim_partition/pim_partition_slow.lib              478011  ... SS 0.63 V 100 C

@@ -159,7 +159,7 @@ until global and detailed routing are run.
      - 13,344 own cells, 71.6%
 
    * - `handoff`_
-     - 6c6d564
+     - 465f5f9
      - both
      - hand-off views from the final databases
      - +26.4 (partition), -24.7 (top capture), SS, read from the hand-off SDCs
@@ -168,6 +168,16 @@ until global and detailed routing are run.
      -
      -
      - 26 views
+   * - `flat_timing`_
+     - c8d5007
+     - both, flat
+     - flat sessions on the ECO's final databases (FAIL)
+     - -26.7 (capture)
+     - -233.3
+     - -6.0
+     -
+     -
+     -
 
 .. _lanes_choice: lanes_choice.rst
 .. _partition_route: partition_route.rst
@@ -180,3 +190,4 @@ until global and detailed routing are run.
 .. _supply_check: supply_check.rst
 .. _ir_floorplan: ir_floorplan.rst
 .. _handoff: handoff.rst
+.. _flat_timing: flat_timing.rst
