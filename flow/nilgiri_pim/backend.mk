@@ -15,6 +15,22 @@ export PARTITION_FAST_LIB := $(PARTITION_VIEWS)/pim_partition_fast.lib
 NILGIRI_VIEWS := $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 
 # ----------------------------------------------------------------------------
+# Reports of one corner and mode a session
+# ----------------------------------------------------------------------------
+NILGIRI_MODES := func shift capture mbist
+
+define nilgiri_corner_reports
+	@for corner in slow fast; do \
+	  for mode in $(NILGIRI_MODES); do \
+	    NILGIRI_STAGE=$(1) NILGIRI_CORNER=$$corner NILGIRI_MODE=$$mode \
+	      openroad -exit -no_init -no_splash -threads 1 $(NILGIRI_FLOW)/corner_report.tcl \
+	      > $(NILGIRI_LOGS)/$(1)_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(NILGIRI_LOGS)/$(1)_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+endef
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The tree balances the top's registers with the insertion delay that the
@@ -24,6 +40,7 @@ $(NILGIRI_HASHES)/cts.sha256: $(NILGIRI_RESULTS)/3_place.odb $(NILGIRI_FLOW)/cts
 
 $(NILGIRI_RESULTS)/4_1_cts.odb: $(NILGIRI_HASHES)/cts.sha256
 	$(call nilgiri_openroad,cts,cts)
+	$(call nilgiri_corner_reports,4_1_cts)
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -35,6 +52,7 @@ $(NILGIRI_HASHES)/route.sha256: $(NILGIRI_RESULTS)/5_1_grt.odb $(NILGIRI_FLOW)/r
 
 $(NILGIRI_RESULTS)/5_1_grt.odb: $(NILGIRI_HASHES)/grt.sha256
 	$(call nilgiri_openroad,grt,global_route)
+	$(call nilgiri_corner_reports,5_1_grt)
 
 $(NILGIRI_RESULTS)/5_2_route.odb: $(NILGIRI_HASHES)/route.sha256
 	$(call nilgiri_openroad,route,route)

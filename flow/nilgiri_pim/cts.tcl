@@ -240,5 +240,6 @@ write_db build/nilgiri_pim/results/4_1_cts.odb
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
+# The estimates are kept for the reports of one corner a session
+estimate_parasitics -placement -spef_file build/nilgiri_pim/results/4_1_cts.spef
 stage_report 4_1_cts - -

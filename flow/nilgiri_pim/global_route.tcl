@@ -72,7 +72,8 @@ if {[file exists $congestion]} {
   close $file
 }
 
-estimate_parasitics -global_routing
+# The estimates are kept for the reports of one corner a session
+estimate_parasitics -global_routing -spef_file build/nilgiri_pim/results/5_1_grt.spef
 file delete build/nilgiri_pim/reports/5_1_grt.rpt
 stage_report 5_1_grt "$overflow gcells" -
 if {$overflow} {

@@ -20,6 +20,12 @@ proc partition_insertion {lib {side max}} {
   return $delay
 }
 
+# The partition's mean register insertion at one corner, taken as the
+# midpoint of the earliest and latest register in its view, in ps.
+proc partition_mean_insertion {lib} {
+  return [expr {([partition_insertion $lib min] + [partition_insertion $lib max]) / 2.0}]
+}
+
 # Latencies are compared without derates, without axi_clk's source latency
 # and in the functional mode. Callers read the SDC again afterwards.
 proc nominal_clocks {} {
@@ -29,17 +35,48 @@ proc nominal_clocks {} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
-# Rising-edge latency at a set of clock pins, {min mean max} at one corner.
-# With nominal clocks the latest arrival is the slow corner's and the
-# earliest the fast corner's.
-proc pin_latency {pins corner} {
-  set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+# Latency of a clock's rising source edge at a pin at one corner, midway
+# between early and late, in ps. The pin sees a fall behind an inverter.
+# A clock gate held open by case analysis passes only the falling edge in
+# OpenSTA, so that edge, less its time in the waveform, stands in there.
+# The corner is read from each path's tag, so the figure holds with several
+# corners loaded. An empty clock takes any.
+proc clock_arrival {pin corner {clock ""}} {
+  set vertex [lindex [$pin vertices] 0]
+  set times  {^ {} v {}}
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> tag_corner tag_clock edge]
+            && $tag_corner eq $corner && ($clock eq "" || $tag_clock eq $clock)} {
+          set edge_time [[sta::find_clock $tag_clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]
+          dict lappend times $edge [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+        }
+      }
+      $paths finish
+    }
+  }
+  set found [dict get $times ^]
+  if {![llength $found]} {
+    set found [dict get $times v]
+  }
+  if {![llength $found]} {
+    error "no $corner arrival of [expr {$clock eq "" ? "a clock" : $clock}] at [get_full_name $pin]"
+  }
+  return [expr {([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2.0}]
+}
+
+# Rising-edge latency at a set of clock pins, {min mean max} at one corner
+proc pin_latency {pins corner {clock ""}} {
+  if {![llength $pins]} {
+    error "no clock pins to measure"
+  }
+  sta::worst_slack_cmd max
   set times {}
   foreach pin $pins {
-    lappend times [get_property $pin $property]
-  }
-  if {![llength $times]} {
-    error "no clock pins to measure"
+    lappend times [clock_arrival $pin $corner $clock]
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
@@ -133,27 +170,26 @@ proc stage_report {stage overflow drc} {
   report_clock_skew -digits 1 >> $path
 
   nominal_clocks
-  set insertion(slow) [partition_insertion $::env(PARTITION_SLOW_LIB)]
-  set insertion(fast) [partition_insertion $::env(PARTITION_FAST_LIB)]
   set report [open $path a]
   puts $report "\nclock latency, nominal, rising edge: min / mean / max ps"
   foreach corner {slow fast} {
-    lassign [pin_latency [partition_clock_pins] $corner] pin_min pin_mean pin_max
-    lassign [pin_latency [register_clock_pins clk] $corner] clk_min clk_mean clk_max
-    lassign [pin_latency [register_clock_pins axi_clk] $corner] axi_min axi_mean axi_max
-    set inside $insertion($corner)
-    puts $report [format "%-5s partition clock pins  %7.1f %7.1f %7.1f" $corner $pin_min $pin_mean $pin_max]
     set lib $::env(PARTITION_[string toupper $corner]_LIB)
-    set earliest [expr {$pin_min + [partition_insertion $lib min]}]
-    puts $report [format "%-5s partition registers   %7.1f %7.1f %7.1f (earliest, pins + latest)" $corner \
-      $earliest [expr {$pin_mean + $inside}] [expr {$pin_max + $inside}]]
+    set earliest [partition_insertion $lib min]
+    set middle   [partition_mean_insertion $lib]
+    set latest   [partition_insertion $lib max]
+    lassign [pin_latency [partition_clock_pins] $corner] pin_min pin_mean pin_max
+    lassign [pin_latency [register_clock_pins clk] $corner clk] clk_min clk_mean clk_max
+    lassign [pin_latency [register_clock_pins axi_clk] $corner axi_clk] axi_min axi_mean axi_max
+    puts $report [format "%-5s partition clock pins  %7.1f %7.1f %7.1f" $corner $pin_min $pin_mean $pin_max]
+    puts $report [format "%-5s partition registers   %7.1f %7.1f %7.1f (pins + view)" $corner \
+      [expr {$pin_min + $earliest}] [expr {$pin_mean + $middle}] [expr {$pin_max + $latest}]]
     puts $report [format "%-5s clk registers         %7.1f %7.1f %7.1f" $corner $clk_min $clk_mean $clk_max]
     puts $report [format "%-5s axi_clk registers     %7.1f %7.1f %7.1f" $corner $axi_min $axi_mean $axi_max]
     puts $report [format "%-5s clk mean, top - partition   %7.1f" $corner \
-      [expr {$clk_mean - $pin_mean - $inside}]]
+      [expr {$clk_mean - $pin_mean - $middle}]]
     puts $report [format "%-5s axi_clk mean - clk mean     %7.1f" $corner [expr {$axi_mean - $clk_mean}]]
     puts $report [format "%-5s spread over top and partition registers %7.1f" $corner \
-      [expr {max($clk_max, $axi_max, $pin_max + $inside) - min($clk_min, $axi_min, $earliest)}]]
+      [expr {max($clk_max, $axi_max, $pin_max + $latest) - min($clk_min, $axi_min, $pin_min + $earliest)}]]
   }
   close $report
 }
