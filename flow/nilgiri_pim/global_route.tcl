@@ -15,7 +15,11 @@ file delete $congestion
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock nets keep to M5 and M6, one layer each way, so that both halves of
+# the partition trunk run on the same layers. With M4 to M7 the router put
+# one half on M4 and the other on M6, and the partition clock pins came
+# 19 ps apart at SS.
+set_routing_layers -signal M2-M7 -clock M5-M6
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ file delete $drc_report
 # Detailed route
 # ----------------------------------------------------------------------------
 # The layers bound the router too. It reaches M1 pins by pin access only.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M6
 detailed_route \
   -output_drc           $drc_report \
   -drc_report_iter_step 10 \
