@@ -68,6 +68,7 @@ $(NILGIRI_HASHES)/eco.sha256: $(NILGIRI_RESULTS)/5_2_route.odb $(NILGIRI_FLOW)/e
 
 $(NILGIRI_RESULTS)/5_3_eco.odb: $(NILGIRI_HASHES)/eco.sha256
 	$(call nilgiri_openroad,eco,eco)
+	$(call nilgiri_corner_reports,5_3_eco)
 
 $(NILGIRI_HASHES)/final.sha256: $(NILGIRI_RESULTS)/5_3_eco.odb $(NILGIRI_FLOW)/finish.tcl \
                                 $(NILGIRI_COMMON) $(NILGIRI_SDC) $(NILGIRI_VIEWS)
