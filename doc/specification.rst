@@ -298,12 +298,17 @@ while the synchronized DONE is 1, when they no longer change.
 
 The ``clk`` pin is at the centre of the south edge. A balanced trunk in the
 south strip delivers the clock to the eight partition clock pins at one
-latency. The top's own registers are balanced to the partitions' internal
-registers (pin latency plus the partition's own insertion delay), because the
-top's port budgets count from the arrival at those registers. The ``axi_clk``
-tree is balanced to the ``clk`` tree. Skew across the hierarchy is held to
-100 ps and measured on the flat netlist. Each clock gate is a
-``pim_clock_gate`` (one ICGx1 cell) whose test enable is ``scan_en``.
+latency. The top's own registers are balanced to the mean of the partitions'
+internal registers at each corner (pin latency plus the midpoint of the
+earliest and latest register insertion in the partition's view), because the
+top's port budgets count from the arrival at those registers. The trunk and
+the top's delay lines use the partition tree's buffer (BUFx12), so that their
+delay scales from FF to SS as the partition's insertion does. Gated and free
+registers are balanced to each other. The ``axi_clk`` tree is balanced to the
+``clk`` tree, and through the test clock mux also in the test modes. Skew
+across the hierarchy is held to 100 ps and measured on the flat netlist.
+Each clock gate is a ``pim_clock_gate`` (one ICGx1 cell) whose test enable
+is ``scan_en``.
 
 Resets
 ======

@@ -178,8 +178,30 @@ until global and detailed routing are run.
      -
      -
      -
+   * - `top_clock_eco`_ (clock tree)
+     - 33d575f
+     - top
+     - clock tree, global route
+     - -128.5 (capture), +101.9 (func)
+     - -2,778
+     - -11.4 (capture)
+     - 0
+     - not run
+     - 12,689 own cells, 71.5%
+
+   * - `top_clock_eco`_ (ECO)
+     - dd96198
+     - top
+     - ECO on the last routed database, no detailed route
+     - -76.8 (capture), +58.9 (func)
+     - -337.5
+     - +10.0
+     -
+     - not run
+     - +341 buffers
 
 .. _lanes_choice: lanes_choice.rst
+.. _top_clock_eco: top_clock_eco.rst
 .. _partition_route: partition_route.rst
 .. _partition_final: partition_final.rst
 .. _top_final: top_final.rst

@@ -69,7 +69,7 @@ foreach iterm [$axi_net getITerms] {
 # pin has a leaf buffer of its own, so every partition sees the same
 # buffers and wire lengths from the clk pin. Every trunk net has exactly
 # its two children as loads: a third load on one side, such as the top's
-# own branch, made that half of the partitions 25 ps later at SS.
+# own branch, made that half of the partitions 20 ps later at SS.
 set trunk_index 0
 set trunk_y     [expr {[lindex [[lindex $partition_pins 0] getAvgXY] 2] - 4 * $dbu}]
 
