@@ -168,6 +168,16 @@ proc register_branch {name parent sinks} {
     }
   }
   puts "cts: $name branch of [expr {[llength $sinks] - $gate_count}] free sinks and $gate_count clock gates"
+
+  # A driver left without loads goes again
+  foreach driver [list $free $gates] {
+    set net [output_net $driver]
+    if {[llength [$net getITerms]] == 1} {
+      set tree_nets [lsearch -all -inline -not -exact $tree_nets $net]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
   return $tree_nets
 }
 
@@ -371,6 +381,9 @@ proc axi_errors {} {
 }
 
 foreach {branch clock} {clk clk axi axi_clk} {
+  if {![dict size $free_registers($branch)] || ![dict size $gated_registers($branch)]} {
+    continue
+  }
   set errors [legalized_errors [list branch_errors $branch $clock]]
   set side   [expr {[lindex $errors 0] < 0.0 ? "free" : "gates"}]
   if {$side eq "free"} {
