@@ -72,8 +72,10 @@ Hold WNS func / capture, FF         +9.5 / -16.3 ps     +9.9 / -11.4 ps
 Hold buffers of the tree stage      1,291               1,125
 ==================================  ==================  ==================
 
-The hierarchy skew is now the partition's own: its registers and register
-files span 419 to 504 ps at SS. The port-register insertion is now set by
+At the clock tree stage the flat check read 80.4 ps at SS and 52.0 ps at
+FF, and at global route ``mbist`` read as ``func`` and ``shift`` 53.8 and
+39.8 ps. The hierarchy skew is now the partition's own: its registers and
+register files span 419 to 504 ps at SS. The port-register insertion is now set by
 the partitions' ``col_out_valid`` registers. Capture hold and setup are
 left to the ECO and to the registered AXI read address.
 
@@ -128,8 +130,10 @@ SS hold, all       -9.5 (-12.1)        +23.3 (+14.3)
 
 The ECO added 151 buffers for slew and 190 hold buffers and left 656 nets
 to be routed again (the last ECO: 463 hold buffers and 2,141 nets). No
-figure came out worse than before. ``place5470`` now drives one repair
-buffer at 77 ps of slew.
+figure came out worse than before. None of the new hold buffers lies on
+the 322 capture paths from the AXI inputs with less than 60 ps of setup
+slack. The hold buffers that the earlier stages put there for ``func``
+hold stay. ``place5470`` now drives one repair buffer at 77 ps of slew.
 
 The undo and the second hold round were exercised in one more run, with the
 setup guard off and setup counted as worse below 100 ps. Capture's hold
@@ -137,7 +141,8 @@ buffers on ``scan_in[2]`` had taken the ``func`` path from that pin into the
 partitions down to about 31 ps. The ECO removed the four buffers on it
 (``hold7561``, ``hold7562`` and two slew buffers), ``func`` setup at SS rose
 to +47.1 ps, and capture's hold took two buffers elsewhere. Without the
-guard, capture setup at SS ended at -101.9 ps against -76.8 ps with it.
+guard, two new hold buffers landed on the capture-tight AXI input paths,
+and capture setup at SS ended at -101.9 ps against -76.8 ps with it.
 
 3 Not run or open
 =================
