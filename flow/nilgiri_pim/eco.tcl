@@ -106,10 +106,10 @@ proc added_buffers {} {
 # A mode is loaded by clearing the timer, reading its SDC, reading the
 # routed parasitics again and estimating from placement the nets that they
 # leave out: the port nets, which the extraction does not write, and every
-# net that the ECO changed. The SDC helper's record of ports with a
-# reference-pin delay goes with the cleared constraints. The estimates are
-# set up ahead of the incremental global route: set up after it, they
-# stopped the repair on nets that it had not routed yet (GRT-0703).
+# net that the ECO changed. The list of ports with a reference-pin delay
+# that the sourced sdc.tcl keeps goes with the cleared constraints. The
+# estimates are set up ahead of the incremental global route: set up after
+# it, they stopped the repair on nets that it had not routed yet (GRT-0703).
 estimate_parasitics -placement
 
 set port_nets {}
