@@ -26,8 +26,9 @@ Three causes were found in the last build's clock tree.
   gates. These registers were the failing port registers
   (``u_broadcast.op_scalar_b[2]``, ``u_axi.w_held``).
 * The register tree hung off the trunk's root net, whose third load made
-  the eastern partitions 15 ps later. After global routing, the two halves
-  of the trunk ran on M4 and M6 and came 19 ps apart.
+  the eastern partitions 15 to 20 ps later. With that load taken off, the
+  global router put the two halves of the trunk on M4 and M6, and the
+  partition pins still came 19 ps apart at SS.
 
 1.2 Fix
 -------
@@ -66,7 +67,7 @@ Port skew ``axi_clk``, func SS      -78.8 ps            +13.6 ps
 Port-register insertion, SS         +83.0 ps            +22.0 ps
 Top ``clk`` mean - partition, SS    +71.9 ps            -0.7 ps
 Top ``clk`` mean - partition, FF    +13.2 ps            -7.0 ps
-Partition clock pins, SS            236 to 255 ps       231 to 236 ps
+Partition clock pins, SS            248 to 263 ps       231 to 236 ps
 Setup WNS func / capture, SS        +29.6 / -236.1 ps   +101.9 / -128.5 ps
 Hold WNS func / capture, FF         +9.5 / -16.3 ps     +9.9 / -11.4 ps
 Hold buffers of the tree stage      1,291               1,125
