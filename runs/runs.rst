@@ -179,7 +179,7 @@ until global and detailed routing are run.
      -
      -
    * - `top_clock_eco`_ (clock tree)
-     - 33d575f
+     - 04a171a
      - top
      - clock tree, global route
      - -128.5 (capture), +101.9 (func)
@@ -190,7 +190,7 @@ until global and detailed routing are run.
      - 12,689 own cells, 71.5%
 
    * - `top_clock_eco`_ (ECO)
-     - dd96198
+     - 0259467
      - top
      - ECO on the last routed database, no detailed route
      - -76.8 (capture), +58.9 (func)
