@@ -4,7 +4,8 @@
 
 PARTITION_FINAL   := $(PARTITION_DIR)/final
 PARTITION_OBJECTS := $(PARTITION_DIR)/objects
-PARTITION_COMMON  := $(PARTITION_FLOW)/corners.tcl $(PARTITION_FLOW)/stage_report.tcl
+PARTITION_COMMON  := $(PARTITION_FLOW)/corners.tcl $(PARTITION_FLOW)/stage_report.tcl \
+                     $(PARTITION_FLOW)/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains and clock tree

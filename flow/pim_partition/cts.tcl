@@ -5,10 +5,12 @@
 read_db build/pim_partition/results/4_1_stitch.odb
 source flow/pim_partition/corners.tcl
 source flow/pim_partition/stage_report.tcl
+source flow/pim_partition/clock_balance.tcl
 read_sdc sdc/pim_partition_func.sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -20,7 +22,7 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 # The tree builder would give the four register files a macro tree of their
 # own, clocked apart from the registers that feed them. Their clock pins are
-# taken off the root here and joined to the nearest register leaf afterwards.
+# taken off the root here and joined to the register tree afterwards.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -45,55 +47,53 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# Every tree buffer that drives two or more pins is moved to the middle of
+# them, leaves first. The tree builder left leaf buffers up to 44 um from
+# their registers, and the router takes leaf nets on M1 to M3, where one of
+# them reached 69 ps of clock slew at TT. Buffers on the clock port's net stay
+# by the pin, because the port's driver is weak.
+proc tree_height {net} {
+  set height 0
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set height [expr {max($height, 1 + [tree_height [[$inst getFirstOutput] getNet]])}]
+    }
+  }
+  return $height
+}
+
+set branches {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]
+      && [llength [net_loads $net]] > 1 && [llength [[[input_iterm $driver] getNet] getBTerms]] == 0} {
+    lappend branches [list [tree_height $net] $net]
+  }
+}
+foreach branch [lsort -integer -index 0 $branches] {
+  set net [lindex $branch 1]
+  place_at [net_driver $net] [centroid [net_loads $net]]
+}
 estimate_parasitics -placement
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Register files
 # ----------------------------------------------------------------------------
-# A leaf qualifies when it drives register clock pins and its buffers reach
-# the clk port without passing a clock gate.
-proc ungated_leaf {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr loads
-    }
-  }
-  if {!$loads} {
-    return 0
-  }
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
-}
-
+# Each macro gets a BUFx12 of its own for its two 25 fF clock pins, fed from
+# the net two levels above its nearest ungated leaf, so that it arrives ahead
+# of the registers and is delayed to its target like a group. Hung on a leaf's
+# parent it came 48 ps after the registers.
 set leaves {}
-foreach net [$block getNets] {
-  if {[string match clknet* [$net getName]] && [ungated_leaf $net]} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
-      }
-    }
+foreach group [register_groups] {
+  set driver [[lindex $group 0] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves [[$driver getFirstOutput] getNet]
   }
 }
 
-# Each macro gets a buffer of its own, fed from the net above its nearest
-# leaf. Sharing a leaf with registers gave the leaf 109 ps of clock slew and
-# pulled its registers 64 ps past the mean arrival.
-set db_master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set db_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -102,30 +102,29 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm rclk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best ""
-  foreach leaf $leaves {
-    lassign $leaf net x y
+  foreach net $leaves {
+    lassign [[net_driver $net] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best          $net
       set best_distance $distance
     }
   }
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
-    }
+  set hook [[input_iterm [net_driver $best]] getNet]
+  if {[llength [$hook getBTerms]] == 0} {
+    set hook [[input_iterm [net_driver $hook]] getNet]
   }
 
   set buffer [odb::dbInst_create $block $db_master clkbuf_macro_$macro_index]
   set net    [odb::dbNet_create $block clknet_macro_$macro_index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $hook
   [$buffer findITerm Y] connect $net
   foreach name {rclk wclk} {
     [$inst findITerm $name] connect $net
   }
   set box    [$inst getBBox]
-  set offset [expr {2 * [$block getDbUnitsPerMicron]}]
+  set offset [expr {2 * $dbu}]
   if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
     set buffer_x [expr {int($pin_x) + $offset}]
   } else {
@@ -133,9 +132,19 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $buffer_x [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts "cts: [$inst getName] on clkbuf_macro_$macro_index from [$parent getName]"
+  puts "cts: [$inst getName] on clkbuf_macro_$macro_index from [$hook getName]"
   incr macro_index
 }
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register balancing
+# ----------------------------------------------------------------------------
+# The tree builder balances each clock gate's pin and not the registers
+# behind it. It clusters up to four gates 56 um apart onto one buffer, and a
+# gate's own subtree adds 68 to 104 ps by its fanout, so registers arrived
+# over 65 ps at SS. The groups of registers are padded to the latest here.
+balance_clock cts 3
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -151,6 +160,7 @@ estimate_parasitics -placement
 set report [open build/pim_partition/reports/4_2_cts.rpt w]
 puts $report "before repair      slow setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps,\
   fast hold WNS [format %.1f [sta::worst_slack -min -corner fast]] ps"
+puts $report [join [clock_arrival_lines] \n]
 close $report
 report_clock_skew -digits 1 >> build/pim_partition/reports/4_2_cts.rpt
 

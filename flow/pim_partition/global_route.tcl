@@ -5,6 +5,7 @@
 read_db build/pim_partition/results/4_2_cts.odb
 source flow/pim_partition/corners.tcl
 source flow/pim_partition/stage_report.tcl
+source flow/pim_partition/clock_balance.tcl
 set ::clock_tree_built 1
 read_sdc sdc/pim_partition_func.sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -70,5 +71,8 @@ if {[file exists $congestion]} {
 }
 
 estimate_parasitics -global_routing
-file delete build/pim_partition/reports/5_1_grt.rpt
+set report [open build/pim_partition/reports/5_1_grt.rpt w]
+puts $report [join [clock_arrival_lines] \n]
+puts $report ""
+close $report
 stage_report 5_1_grt "$overflow gcells" -
