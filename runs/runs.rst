@@ -136,6 +136,17 @@ until global and detailed routing are run.
      - 0
      - 3,060 um2 cells, 57.2%
 
+   * - `partition_tree`_
+     - 53aa599
+     - partition
+     - routed, ECO, GDS, sign-off slack, clocks and electrical (PASS)
+     - +41.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,023 um2 cells, 56.6%
+
    * - `top_final`_ (before ECO)
      - 12c2e49
      - top
@@ -204,6 +215,7 @@ until global and detailed routing are run.
 .. _top_clock_eco: top_clock_eco.rst
 .. _partition_route: partition_route.rst
 .. _partition_final: partition_final.rst
+.. _partition_tree: partition_tree.rst
 .. _top_final: top_final.rst
 .. _partition_grid: partition_grid.rst
 .. _mutants: mutants.rst

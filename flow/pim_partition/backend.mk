@@ -4,8 +4,8 @@
 
 PARTITION_FINAL   := $(PARTITION_DIR)/final
 PARTITION_OBJECTS := $(PARTITION_DIR)/objects
-PARTITION_COMMON  := $(PARTITION_FLOW)/corners.tcl $(PARTITION_FLOW)/stage_report.tcl \
-                     $(PARTITION_FLOW)/clock_balance.tcl
+PARTITION_COMMON  := $(PARTITION_FLOW)/corners.tcl $(PARTITION_FLOW)/stage_report.tcl
+PARTITION_BALANCE := $(PARTITION_FLOW)/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains and clock tree
@@ -13,7 +13,7 @@ PARTITION_COMMON  := $(PARTITION_FLOW)/corners.tcl $(PARTITION_FLOW)/stage_repor
 $(PARTITION_HASHES)/stitch.sha256: $(PARTITION_RESULTS)/3_place.odb $(PARTITION_FLOW)/scan_stitch.tcl \
                                    $(PARTITION_COMMON) $(PARTITION_SDC)
 $(PARTITION_HASHES)/cts.sha256:    $(PARTITION_RESULTS)/4_1_stitch.odb $(PARTITION_FLOW)/cts.tcl \
-                                   $(PARTITION_COMMON) $(PARTITION_SDC)
+                                   $(PARTITION_COMMON) $(PARTITION_BALANCE) $(PARTITION_SDC)
 
 $(PARTITION_RESULTS)/4_1_stitch.odb: $(PARTITION_HASHES)/stitch.sha256
 	$(call partition_openroad,stitch,scan_stitch)
@@ -25,7 +25,7 @@ $(PARTITION_RESULTS)/4_2_cts.odb: $(PARTITION_HASHES)/cts.sha256
 # Routing
 # ----------------------------------------------------------------------------
 $(PARTITION_HASHES)/grt.sha256:   $(PARTITION_RESULTS)/4_2_cts.odb $(PARTITION_FLOW)/global_route.tcl \
-                                  $(PARTITION_COMMON) $(PARTITION_SDC)
+                                  $(PARTITION_COMMON) $(PARTITION_BALANCE) $(PARTITION_SDC)
 $(PARTITION_HASHES)/route.sha256: $(PARTITION_RESULTS)/5_1_grt.odb $(PARTITION_FLOW)/route.tcl \
                                   $(PARTITION_COMMON) $(PARTITION_SDC)
 
