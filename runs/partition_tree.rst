@@ -7,7 +7,7 @@ register files are balanced, not the clock pins of its 79 clock gates. The
 stages were run one at a time in OpenROAD (4 threads) from the stitched
 database of the previous full build, whose synthesized netlist is
 unchanged. The earlier figures are those of that build (commit bd67692,
-``partition_final.rst``). Scripts are those of commit 53aa599 and later.
+``partition_final.rst``). Scripts are those of commit 31fef9d and later.
 
 1 Cause
 =======

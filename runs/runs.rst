@@ -137,7 +137,7 @@ until global and detailed routing are run.
      - 3,060 um2 cells, 57.2%
 
    * - `partition_tree`_
-     - 53aa599
+     - 31fef9d
      - partition
      - routed, ECO, GDS, sign-off slack, clocks and electrical (PASS)
      - +41.9
