@@ -119,6 +119,15 @@ $(NILGIRI_REPORTS)/ir_estimate.rpt: $(NILGIRI_HASHES)/ir.sha256
 nilgiri-ir-partition: partition-ir
 
 # ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# The IR checks read them from a committed file, so the rule runs only when
+# asked for, after a change of the top's outline or power grid.
+.PHONY: nilgiri-bump-sources
+nilgiri-bump-sources: $(NILGIRI_RESULTS)/2_3_pdn.odb
+	$(call nilgiri_openroad,bump_sources,bump_sources)
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 NILGIRI_SDC := $(wildcard sdc/nilgiri_pim_*.sdc)

@@ -33,11 +33,14 @@ proc um {value} {
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-# The core is sized for 54% on the scan netlist. Placement trades synthesis
-# buffers for port and repair buffers, which moves the figure by a point or
-# two. More than that means the outline no longer fits the netlist.
+# The core is sized for 54% on the routed partition. The clock tree, its
+# pads, hold buffers and repairs still add about 8.7% to the placed cells
+# (2,781.5 to 3,023.2 um2 in the last full build), so the placed cell area is
+# grown by that factor before the figure is held to the band. A point or two
+# either way is placement's own; more means the outline no longer fits.
 set utilization_min  52.0
 set utilization_max  56.0
+set routed_growth    1.087
 set keep_out         1.08
 set top_layer        M6
 
@@ -45,18 +48,24 @@ set top_layer        M6
 # Utilization
 # ----------------------------------------------------------------------------
 set used    0.0
+set cells   0.0
 set macros  {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used   [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set used   [expr {$used + $area}]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    set cells [expr {$cells + $area}]
   }
 }
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-check [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
-  [format "utilization %.1f%% within %.0f..%.0f%%" $utilization $utilization_min $utilization_max]
+set routed      [expr {100.0 * ($used + ($routed_growth - 1.0) * $cells) / $core_area}]
+check [expr {$routed >= $utilization_min && $routed <= $utilization_max}] \
+  [format "utilization %.1f%% placed, %.1f%% routed (cells x %.3f) within %.0f..%.0f%%" \
+    $utilization $routed $routed_growth $utilization_min $utilization_max]
 
 # ----------------------------------------------------------------------------
 # Macros

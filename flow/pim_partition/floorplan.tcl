@@ -11,13 +11,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 # The core is four slices of 259 sites (13.986 um) side by side. Its height is
-# set so that the scan netlist's cells, the macros and the taps fill 54% of it:
+# set so that the routed partition's cells, the macros and the taps fill 54%
+# of it:
 #
-#   height = (cells + macros) / (0.54 * width - taps_per_row * tap_area / row)
+#   height = (growth * cells + macros) / (0.54 * width - taps_per_row * tap_area / row)
 #
 # with about three taps and endcaps of 0.02916 um2 in each 0.27 um row, as
 # tapcell places them 25 um apart. The height is rounded up to an even number
 # of rows, and a margin of two rows surrounds the core.
+#
+# The clock tree, its delay pads, hold buffers and repairs grow the scan
+# netlist's cell area by a factor of 1.066 (2,836.3 to 3,023.2 um2) by the
+# routed database, as measured in the run record Partition clock tree,
+# section 5.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,7 +40,8 @@ set row          0.27
 set slice_width  [expr {259 * 0.054}]
 set core_width   [expr {4 * $slice_width}]
 set tap_share    [expr {3 * 0.02916 / $row}]
-set core_height  [expr {($cell_area + $macro_area) / (0.54 * $core_width - $tap_share)}]
+set growth       1.066
+set core_height  [expr {($growth * $cell_area + $macro_area) / (0.54 * $core_width - $tap_share)}]
 set core_height  [expr {2 * $row * ceil($core_height / (2 * $row))}]
 set margin       [expr {2 * $row}]
 set core_x       $margin
