@@ -7,11 +7,18 @@ Nilgiri-PIM Integration Notes
 Outline and pins
 ================
 
-The block ``nilgiri_pim`` is a rectangle of 537.408 x 157.470 um, arranged
+The block ``nilgiri_pim`` is a rectangle of 537.408 x 163.950 um, arranged
 as the Nilgiri-PIM Specification, section 4.2, describes. Partition p
-(57.024 x 127.440 um, orientation R0) has its origin at
+(57.024 x 133.920 um, orientation R0) has its origin at
 x = 4.32 + 67.392p um, y = 24.03 um. The LEF abstract blocks M1 to M9 over the
 whole outline.
+
+The outline was resized after the partition's clock tree was rebuilt, so that
+the routed partition fills 54% of its core. Its height now allows for the
+1.066 growth in cell area from the scan netlist to the routed database that
+the run record Partition clock tree gives in section 5. The partition and the
+block grew by 6.48 um in height, and both stay inside their outline goals of
+7,100 to 7,700 um2 and 83,000 to 89,000 um2.
 
 Every signal pin lies on the die edge. The following table gives the pins of
 each edge in order, as placed by the top floorplan and read from the final
@@ -65,7 +72,7 @@ is odd. That gives 17 VDD and 16 VSS bumps over the block. Each 16 um pad must
 reach the M9 straps under it, since the IR analysis feeds the grid at points
 every 4 um along those straps. With these sources the static drop was 0.505%
 in the top (``top_final`` run) and 0.203% in the partition (``partition_final``
-run) at the workload's power. The chip's drop up to the bumps comes on top of
+run) at the workload's power, both on the outline before the resize. The chip's drop up to the bumps comes on top of
 these figures.
 
 Clocks

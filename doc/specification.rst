@@ -223,8 +223,8 @@ Floorplan
 Partition
 ---------
 
-The partition core is 55.944 x 126.360 um and is built as four vertical slices
-of 259 placement sites (13.986 um) each. The die is 57.024 x 127.440 um, which
+The partition core is 55.944 x 132.840 um and is built as four vertical slices
+of 259 placement sites (13.986 um) each. The die is 57.024 x 133.920 um, which
 leaves a margin of two rows around the core. The outline is derived in section
 9.3. Slice m contains macro m, the lanes that use it, the operand register
 slices, and the north-edge pins and registers of its 64 column bits in and 64
@@ -256,8 +256,8 @@ straps and pins on M6, and a macro grid on M5 reaches the macros' M4 pins.
 Top
 ---
 
-The top outline is set by the top floorplan. It is about 546 x 160 um, about
-3.4 times as wide as tall (section 9.3). The eight partitions stand side by
+The top outline is set by the top floorplan. It is 537.408 x 163.950 um, about
+3.3 times as wide as tall (section 9.3). The eight partitions stand side by
 side in the order of their bank pairs, with 10 um channels between them and at
 both ends, and their north edges 6 um below the die edge, where a strip holds
 the column port buffers. A control strip of 24 um runs along the south edge.
@@ -523,35 +523,48 @@ address setup of 50 ps are derated by 10% in sign-off, which leaves about
 800 ps from the macro output through the forwarding merge to the operand
 register. Slacks through a macro rest on that view and are estimates.
 
-At placement the partition at LANES = 4 has a worst setup slack of +51.8 ps at
+At placement the partition at LANES = 4 has a worst setup slack of +54.7 ps at
 SS in func, with ideal clocks, the 5% derate and 30 ps uncertainty. The worst
 paths run from the accumulate loop select into the A1 register.
 
 Area, utilization and channels
 ------------------------------
 
-The partition outline is sized from the scan netlist at LANES = 4, whose cells
-take 2,836 um2. The four macros take 4 x 8.36 x 28 = 936 um2. The target
-utilization is 54%, counting cells, taps and macros. The core width is four
-slices of 259 sites of 0.054 um, which is 55.944 um, and 468 rows of 0.27 um
-give a height of 126.360 um. The core is then 7,069 um2, and the macros take
-13.2% of it. With the taps the utilization before placement is 53.9%. A scan
-flip-flop (SDFHx1, 1.35 x 0.27 um) takes 0.36 um2, so the 2,145 scan flip-flops
-use about 780 um2 of the cell area. The die adds two rows on every side, which
-gives 57.024 x 127.440 um.
+The partition outline is sized for the routed partition at LANES = 4. The
+scan netlist's cells take 2,836 um2, and the clock tree, its delay pads, the
+hold buffers and the repairs grow them by a factor of 1.066 to 3,023 um2 in
+the routed database (run record Partition clock tree, section 5). The four
+macros take 4 x 8.36 x 28 = 936 um2. The target utilization is 54%, counting
+cells, taps and macros. The core width is four slices of 259 sites of
+0.054 um, which is 55.944 um, and 492 rows of 0.27 um give a height of
+132.840 um. The core is then 7,432 um2, and the macros take 12.6% of it. With
+the taps the grown cells give 53.9%, and the scan netlist's own cells 51.4%. A
+scan flip-flop (SDFHx1, 1.35 x 0.27 um) takes 0.36 um2, so the 2,145 scan
+flip-flops use about 780 um2 of the cell area. The die adds two rows on every
+side, which gives 57.024 x 133.920 um, or 7,636.7 um2.
+
+The outline was resized after the partition's clock tree was rebuilt. It had
+been sized for 54% on the scan netlist (core 55.944 x 126.360 um), and the
+routed partition then read 56.6% (run record Partition clock tree). The new die stays inside the outline goal
+of 7,100 to 7,700 um2, and the top's die inside its goal of 83,000 to
+89,000 um2.
 
 The placed database of the partition flow at LANES = 4 gives the figures in
-the following table.
+the following table (run record Outline resize). Placement comes before the
+clock tree and hold repair, so its utilization is read against the target
+after the placed cells are grown by 1.087, the growth from placement to the
+routed database in the last full build.
 
 =====================================  =======================  ==============
 Figure                                 Value                    Limit
 =====================================  =======================  ==============
-Core                                   55.944 x 126.360 um
-Die                                    57.024 x 127.440 um
-Standard cells after placement         21,493
-Utilization (cells, taps and macros)   53.2%                    target 54%
-SLVT share of the cells                26.8%                    35%
-Worst setup slack, SS, func            +51.8 ps
+Core                                   55.944 x 132.840 um
+Die                                    57.024 x 133.920 um
+Standard cells after placement         21,524
+Utilization (cells, taps and macros)   50.7% placed
+Utilization, placed cells x 1.087      53.9%                    target 54%
+SLVT share of the cells                26.7%                    35%
+Worst setup slack, SS, func            +54.7 ps
 =====================================  =======================  ==============
 
 The top's width follows from the partitions and channels. Eight partitions of
@@ -559,9 +572,9 @@ The top's width follows from the partitions and channels. Eight partitions of
 each end) give 8 x 57.024 + 9 x 10 = 546 um. The channels are 10 um against
 the specification's 12 um maximum and hold the top's taps and its routing
 below M7 between the north and south strips. The height is the partition's
-127.44 um plus the 6 um north strip and the 24 um south strip, about 157 um,
-and about 160 um with the die margins. The exact outline is set by the top
-floorplan.
+133.92 um plus the 6 um north strip and the 24.03 um south strip (89 rows),
+which gives 163.95 um. The top floorplan sets the exact outline, 537.408 x
+163.950 um (88,108 um2).
 
 SLVT cells may be at most 35% of the cells at each level, and LVT cells are
 free. SLVT is expected mainly on the column paths and in the A1 and A2 stages.

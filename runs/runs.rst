@@ -211,6 +211,17 @@ until global and detailed routing are run.
      - not run
      - +341 buffers
 
+   * - `outline_resize`_
+     - 33da624
+     - both
+     - placement (CI flow)
+     - +54.7 (partition)
+     - 0
+     - +8.7
+     - not run
+     - not run
+     - partition core 55.9 x 132.8 um, 50.7%; top die 537.4 x 164.0 um
+
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
 .. _partition_route: partition_route.rst
@@ -225,3 +236,4 @@ until global and detailed routing are run.
 .. _ir_floorplan: ir_floorplan.rst
 .. _handoff: handoff.rst
 .. _flat_timing: flat_timing.rst
+.. _outline_resize: outline_resize.rst

@@ -26,11 +26,15 @@ open items are listed below and in `signoff/pending`. Figures come from commit
 
 The RTL is frozen from this commit. A later RTL change needs a reason from a report,
 a review or a failing test. The outlines and the utilization they give are as follows.
+The outline was resized after the partition's clock tree was rebuilt, inside the
+outline goals, for the 1.066 growth in cell area from the scan netlist to the routed
+database that the run record Partition clock tree measured. Neither level has been
+routed on it yet (run record Outline resize).
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
-| `pim_partition` | 57.024 x 127.44 | 55.944 x 126.36, at (0.54, 0.54) | 57.2% (cells, taps and macros over the core) |
-| `nilgiri_pim` | 537.408 x 157.47 | 536.328 x 156.33, at (0.54, 0.54) | 71.5% (partitions counted) |
+| `pim_partition` | 57.024 x 133.92 | 55.944 x 132.84, at (0.54, 0.54) | 50.7% placed, about 53.9% expected routed (cells, taps and macros over the core) |
+| `nilgiri_pim` | 537.408 x 163.95 | 536.328 x 162.81, at (0.54, 0.54) | 71.8% placed (partitions counted) |
 
 ### Figures against the specification
 
@@ -73,7 +77,9 @@ Every miss below also stands in `signoff/pending` with its figure.
   assertion, and the partition's own gate-level run passes. A fix needs an RTL change
   after freeze, with this failing check as its reason.
 - Partition utilization is 57.2% against the specification's 54%. Placement gave 53.2%,
-  and 2,264 hold buffers and the clock tree added the rest.
+  and 2,264 hold buffers and the clock tree added the rest. The outline has since been
+  resized for 54% after routing (run record Outline resize), which no routed build has
+  confirmed yet.
 - The locked `cells` values (48,000 for the partition, 24,000 for the top) are twice the
   specification's estimates. Each configuration sets `size_ratio = 0.75` so that the size
   check holds the specification's bar of 1.5 times the estimate.
