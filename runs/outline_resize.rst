@@ -4,9 +4,9 @@ Outline resize
 
 The partition's outline was resized so that the routed partition, not the
 scan netlist, fills 54% of its core. The placement run below is ``make
-ci-flow NUM_CORES=3`` at commit 33da624, in a build folder of its own. It was
+ci-flow NUM_CORES=3`` at commit ef70cbf, in a build folder of its own. It was
 repeated from an empty build folder once the documents had been updated
-(commit 1b781d1), in 7 min 23 s, with the same figures. The earlier figures are
+(commit c6013a0), in 7 min 23 s, with the same figures. The earlier figures are
 those of the last full build (commit bd67692) and of the clock tree run
 (run record Partition clock tree).
 

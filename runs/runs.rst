@@ -212,7 +212,7 @@ until global and detailed routing are run.
      - +341 buffers
 
    * - `outline_resize`_
-     - 33da624
+     - ef70cbf
      - both
      - placement (CI flow)
      - +54.7 (partition)
