@@ -222,6 +222,27 @@ until global and detailed routing are run.
      - not run
      - partition core 55.9 x 132.8 um, 50.7%; top die 537.4 x 164.0 um
 
+   * - `clean_rebuild`_ (partition)
+     - 32e5055
+     - partition
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +26.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 24,283 cells, 57.16%
+   * - `clean_rebuild`_ (top)
+     - 32e5055
+     - top
+     - make signoff from a clean checkout, SIGNOFF FAIL (hold, slew, port skew)
+     - +22.6 (capture)
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 13,345 own cells, 71.58%
+
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
 .. _partition_route: partition_route.rst
@@ -237,3 +258,4 @@ until global and detailed routing are run.
 .. _handoff: handoff.rst
 .. _flat_timing: flat_timing.rst
 .. _outline_resize: outline_resize.rst
+.. _clean_rebuild: clean_rebuild.rst

@@ -17,79 +17,98 @@ map and review table are in `doc/`.
 
 ## Status
 
-Both levels are routed, streamed to GDS and run through the whole sign-off command.
-The partition is **signed off** (SIGNOFF PASS). The top is **not signed off**: its
-open items are listed below and in `signoff/pending`. Figures come from commit
-`12c2e49` (with the top ECO's report step mended after it, runs/top_final.rst) and the runs recorded in `runs/` (table in `runs/runs.rst`).
+The figures below come from one `make signoff` of commit `32e5055` from a clean
+checkout with an empty build folder, which rebuilt both levels to GDS, ECOs included,
+and ran every check (runs/clean_rebuild.rst, figures in runs/signoff.csv). The
+partition is **signed off** (SIGNOFF PASS, 27 checks). The top is **not signed off**:
+func and mbist hold at FF, one slew pin and port skew in capture miss, and across the
+hierarchy the clock skew and port-register insertion at SS and the partition's
+utilization miss the specification. Each miss stands in `signoff/pending`.
+
+Later commits change the flow where those misses come from, and have been run on
+their own but not yet in a clean rebuild: the partition's tree balances registers
+rather than clock-gate pins (runs/partition_tree.rst, skew 49.2 ps at sign-off), the
+partition outline is sized for 54% after routing (runs/outline_resize.rst, placed
+only), the top's trunk is balanced to the partition's mean insertion with BUFx12
+lines and its ECO repairs every mode (runs/top_clock_eco.rst, runs/top_trunk_route.rst),
+and the flat-timing script times as the sign-off does (runs/flat_timing.rst).
 
 ### RTL freeze
 
-The RTL is frozen from this commit. A later RTL change needs a reason from a report,
-a review or a failing test. The outlines and the utilization they give are as follows.
+The RTL was frozen at commit `20285e4`. Two changes followed, each with a failing
+check as its reason: the lane's accumulate-loop assertion waits for the first reset
+(the top's gate simulation failed from random starts, commit `39f6384`), and the AXI
+slave registers the read address before its decode (capture setup missed by 26.7 ps
+at SS, commit `44c8615`).
+
 The outline was resized after the partition's clock tree was rebuilt, inside the
 outline goals, for the 1.066 growth in cell area from the scan netlist to the routed
-database that the run record Partition clock tree measured. Neither level has been
-routed on it yet (run record Outline resize).
+database that runs/partition_tree.rst measured. Neither level has been routed on it
+yet (runs/outline_resize.rst). The clean rebuild of `32e5055` used the earlier outline.
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
-| `pim_partition` | 57.024 x 133.92 | 55.944 x 132.84, at (0.54, 0.54) | 50.7% placed, about 53.9% expected routed (cells, taps and macros over the core) |
-| `nilgiri_pim` | 537.408 x 163.95 | 536.328 x 162.81, at (0.54, 0.54) | 71.8% placed (partitions counted) |
+| `pim_partition`, from `ef70cbf` | 57.024 x 133.92 | 55.944 x 132.84, at (0.54, 0.54) | 50.7% placed, about 53.9% expected routed (cells, taps and macros over the core) |
+| `nilgiri_pim`, from `ef70cbf` | 537.408 x 163.95 | 536.328 x 162.81, at (0.54, 0.54) | 71.8% placed (partitions counted) |
+| `pim_partition`, in the clean rebuild | 57.024 x 127.44 | 55.944 x 126.36 | 57.16% routed |
+| `nilgiri_pim`, in the clean rebuild | 537.408 x 157.47 | 536.328 x 156.33 | 71.58% routed |
 
 ### Figures against the specification
 
+Unless a row names another run, each figure comes from the clean rebuild of `32e5055`
+(runs/clean_rebuild.rst).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition cells at synthesis | about 24,000 | 22,069 at LANES = 4 | runs/partition_final.rst |
-| Top own cells | about 12,000 | 6,370 at synthesis, 12,867 placed | runs/top_final.rst |
-| Partition setup / hold, all modes and corners | >= 0 | +26.4 ps / +10.0 ps | runs/partition_final.rst |
-| Top setup / hold, all modes and corners | >= 0 | -26.7 ps (capture setup, SS) / -5.9 ps (func hold, FF); +56.0 ps setup in func at SS | runs/top_final.rst |
-| Partition utilization | 54% | 57.2% (open) | runs/partition_final.rst |
-| Top channels | at most 12 um | 10.37 um | runs/top_final.rst |
-| SLVT share | at most 35% | 23.9% partition, 6.8% top | runs/top_final.rst |
-| Clock skew across the hierarchy | 100 ps | 176.3 ps at SS, 79.4 ps at FF (open) | runs/top_final.rst |
-| Static IR, partition share | 0.4% | 0.203% at 13.36 mW | runs/partition_final.rst |
-| Static IR, top share | 2.0% | 0.505% at 108.9 mW (bumps as sources) | runs/top_final.rst |
+| SIGNOFF PASS, partition | every check | PASS, 27 checks | clean rebuild |
+| SIGNOFF PASS, top | every check | FAIL: hold, slew and capture port skew open, 24 checks pass | clean rebuild |
+| Partition setup / hold, all modes and corners | >= 0 | +26.4 ps / +10.0 ps | clean rebuild |
+| Top setup / hold, all modes and corners | >= 0 | +22.6 ps (capture, SS) / -3.3 ps (func and mbist, FF, one endpoint) | clean rebuild |
+| Partition cells at synthesis | about 24,000 | 22,069 at LANES = 4 | clean rebuild |
+| Top own cells | about 12,000 | 6,379 at synthesis, 13,345 placed | clean rebuild |
+| Block placed cells | about 204,000 | 207,609 (8 x 24,283 + 13,345) | clean rebuild |
+| Partition utilization | 54% | 57.16% (open); 56.6% with the new tree (runs/partition_tree.rst) | clean rebuild |
+| Top channels | at most 12 um | 10.37 um | clean rebuild |
+| SLVT share | at most 35% | 23.9% partition, 8.0% top | clean rebuild |
+| Clock skew across the hierarchy | 100 ps | 182.2 ps at SS, 85.1 ps at FF (open); 84.7 / 56.0 ps at global route with the new trunk (runs/top_clock_eco.rst) | clean rebuild |
+| Port skew | 55.6 ps (limit file) | partition 50.6 ps; top 83.5 ps in capture at SS (open) | clean rebuild |
+| Static IR, partition share | 0.4% | 0.213% at 16.19 mW (the workload's full-rate loop) | clean rebuild |
+| Static IR, top share | 2.0% | 1.314% VDD at 131.56 mW (bumps as sources) | clean rebuild |
+| Static IR at 1.25 times peak power, stacked | 3% per rail | VDD 1.909%, VSS 1.013% (`make ir-peak`) | clean rebuild |
+| Scan shift on the final netlists | every chain | 76 of 76 chains, 0 mismatches | clean rebuild |
+| BIST from the TAP on the final netlists | 32 macros within 5,000 cycles | all pass in 689 cycles; injected faults named in partitions 5 and 1 | clean rebuild |
 | Column to VRF write | at most 9 cycles | 9 (asserted in every bench run) | make test |
 | Throughput | one column per 16/LANES cycles | 4.0 cycles at 4 lanes | make test |
-| MBIST length | within 5,000 cycles | 689 to 690 cycles | make test |
-| Scan chains | at most 400, within 5% | partition 9 of 238 to 239, top 4 of 327 to 329 | runs/top_final.rst |
-| Coverage, lines and branches | 90% | 100% at both levels (4 stated exclusions) | make coverage |
-| Mutants caught | 85% and 70% | partition 28/30, 19/20; top 30/30, 20/20 | runs/mutants.rst |
+| Scan chains | at most 400, within 5% | partition 9 of 238 to 239, top 4 of 329 to 332 | clean rebuild |
+| Coverage, lines and branches | 90% | 100% at both levels (4 stated exclusions) | clean rebuild |
+| Mutants caught | 85% and 70% | partition 28/30, 19/20; top 30/30, 20/20 | clean rebuild |
 
 ## Open
 
 Every miss below also stands in `signoff/pending` with its figure.
 
-- Top timing after the ECO (runs/top_final.rst): capture setup misses by 26.7 ps at SS
-  on `s_axi_araddr` to `s_axi_rdata`, and hold from `scan_in` into five scan inputs
-  misses by 5.9 ps at FF in func and mbist. One pin is 0.04 ps over the 320 ps slew
-  limit. A second ECO round, repairing func hold and capture setup together, is next.
-- Port skew at the top is 66.6 ps in func and 79.0 ps in capture against 55.6 ps, and
-  clock skew across the hierarchy is 176.3 ps at SS against the specification's
-  100 ps (79 to 86 ps at FF). Most of the SS spread is the partition's own 184 to
-  291 ps range of register insertion; port-register insertion reads +69.2 ps at SS.
-- Flat timing across the hierarchy (`make flat-timing`) shows hold misses of up to
-  14.1 ps on the top's `scan_in` paths, and reads capture setup at +27.6 ps where the
-  sign-off command reads -26.7 ps. The difference has not been traced.
-- The top's gate-level simulation fails from random starts: the lane's accumulate-loop
-  assertion in the partition RTL fires before reset has acted. The netlists carry no
-  assertion, and the partition's own gate-level run passes. A fix needs an RTL change
-  after freeze, with this failing check as its reason.
-- Partition utilization is 57.2% against the specification's 54%. Placement gave 53.2%,
-  and 2,264 hold buffers and the clock tree added the rest. The outline has since been
-  resized for 54% after routing (run record Outline resize), which no routed build has
-  confirmed yet.
-- The locked `cells` values (48,000 for the partition, 24,000 for the top) are twice the
-  specification's estimates. Each configuration sets `size_ratio = 0.75` so that the size
-  check holds the specification's bar of 1.5 times the estimate.
+- Top hold at FF in func and mbist misses by 3.3 ps on one `scan_in` path, one pin is
+  at 359.6 ps against the 320 ps slew limit, and port skew in capture is 83.5 ps at SS
+  against 55.6 ps. The all-mode ECO and the new trunk address these and have not run
+  in a clean rebuild yet.
+- Clock skew across the hierarchy is 182.2 ps at SS against 100 ps, and the
+  port-register insertion of `clk` is +65.3 ps at SS against 55.6 ps. The partition's
+  own register spread dominates. The register-balanced partition tree and the new
+  trunk bring both inside their limits at global route, not yet at sign-off.
+- Partition utilization is 57.16% against 54%. The resized outline is expected to give
+  53.9% and has been placed, not routed.
+- Flat timing reads the sign-off's failing paths and, in addition, paths into the
+  partition that the partition's timing view reads up to 52 ps better at SS than the
+  partition itself (runs/flat_timing.rst). Integration should know that the view is
+  optimistic on those inputs.
+- The TAP is placed near the middle of the south strip, not at its west end as the
+  plan places it.
 - Three partition mutants survive for stated reasons (runs/mutants.rst), and the
   coverage exclusions for the accumulate loop hold only at LANES = 4.
-- `make signoff` has not yet run as one command from a clean checkout. Its steps ran one
-  by one in this commit's session, and the top's ECO report step was mended without
-  running the stage again (runs/top_final.rst).
 - Paths and power through the register file rest on its typical-only view and the
   specification's 1.2 mW per macro, so those figures are estimates.
+- Release 1.0 has not been made: the top is not signed off and the later flow changes
+  need a clean rebuild first.
 
 ## Building and testing
 
@@ -103,9 +122,10 @@ levels, and synthesizes the partition at the other lane count. `.ci/run` runs bo
 `make signoff` rebuilds both levels to GDS and runs every check: the partition's flow,
 views, scan shift simulation and full sign-off, then the top's flow, scan shift
 simulation, flat timing, clock skew, layout targets, four-state run, coverage and full
-sign-off. It runs each step even after a failure and fails at the end if one failed.
-In this commit its steps were run one by one, not yet as one command from a clean
-checkout.
+sign-off, MBIST from the TAP on the final netlists, and last the stacked IR drop at 1.25
+times peak power. The partition's checks run beside the top's flow. It runs each step
+even after a failure and fails at the end if one failed. On 8 cores it took 3 h 18 min
+(runs/clean_rebuild.rst).
 
 | Target | Does |
 |---|---|
