@@ -242,9 +242,20 @@ until global and detailed routing are run.
      - 0
      - 0
      - 13,345 own cells, 71.58%
+   * - `top_trunk_route`_
+     - 24cf35e
+     - top
+     - routed, ECO, GDS, sign-off slack, clocks and electrical (FAIL on five stale pending rows only)
+     - +39.8 (capture), +46.5 (func)
+     - 0
+     - +6.7 (capture FF)
+     - 0
+     - 0
+     - 13,673 own cells, 71.7%
 
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
+.. _top_trunk_route: top_trunk_route.rst
 .. _partition_route: partition_route.rst
 .. _partition_final: partition_final.rst
 .. _partition_tree: partition_tree.rst
