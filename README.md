@@ -31,7 +31,13 @@ rather than clock-gate pins (runs/partition_tree.rst, skew 49.2 ps at sign-off),
 partition outline is sized for 54% after routing (runs/outline_resize.rst, placed
 only), the top's trunk is balanced to the partition's mean insertion with BUFx12
 lines and its ECO repairs every mode (runs/top_clock_eco.rst, runs/top_trunk_route.rst),
-and the flat-timing script times as the sign-off does (runs/flat_timing.rst).
+and the flat-timing script times as the sign-off does (runs/flat_timing.rst). A build
+of the top with the new trunk, the all-mode ECO and the registered AXI read address on
+the clean rebuild's partition (commit `24cf35e`, runs/top_trunk_route.rst) passed every
+item of the sign-off's slack, clocks and electrical groups (setup +39.8 ps, hold
++6.7 ps, port skew 21.2 ps) and the clock-skew check across the hierarchy (89.1 ps at
+SS); its other sign-off groups were not run, and flat timing still reads 3.1 ps of
+hold miss on `col_in_data` into the partitions at FF.
 
 ### RTL freeze
 
@@ -89,8 +95,12 @@ Every miss below also stands in `signoff/pending` with its figure.
 
 - Top hold at FF in func and mbist misses by 3.3 ps on one `scan_in` path, one pin is
   at 359.6 ps against the 320 ps slew limit, and port skew in capture is 83.5 ps at SS
-  against 55.6 ps. The all-mode ECO and the new trunk address these and have not run
-  in a clean rebuild yet.
+  against 55.6 ps. With the all-mode ECO and the new trunk all three pass
+  (runs/top_trunk_route.rst), but not yet in a clean rebuild.
+- In that build the global router lays the trunk's root net on M4, outside the clock
+  layers, and the partition clock pins spread 9 ps after extraction; flat timing reads
+  hold misses of 3.1 ps on `col_in_data` into the partitions at FF. The cause is not
+  yet found.
 - Clock skew across the hierarchy is 182.2 ps at SS against 100 ps, and the
   port-register insertion of `clk` is +65.3 ps at SS against 55.6 ps. The partition's
   own register spread dominates. The register-balanced partition tree and the new
