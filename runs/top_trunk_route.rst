@@ -144,8 +144,8 @@ failure::
 
 The stale rows are ``slack:hold/func/FF``, ``slack:hold/mbist/FF``,
 ``slack:setup/capture/SS``, ``electrical:slew/*/SS`` and
-``clocks:port_skew/*/clk``. They were left in the list, since they describe
-the build that the shared results still hold. The worst setup, +39.8 ps in
+``clocks:port_skew/*/clk``. They stay in the list, since they describe
+the clean rebuild of 32e5055 (``clean_rebuild.rst``), where they still fail. The worst setup, +39.8 ps in
 capture at SS, runs from ``scan_in[1]`` into ``u_partition7``. Capture at SS
 reads +118.1 ps from ``s_axi_araddr[11]`` to ``u_axi.ar_word[9]`` and
 +245.8 ps from ``u_axi.ar_word[1]`` to ``s_axi_rdata[2]``. The worst hold,
