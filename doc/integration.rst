@@ -217,8 +217,14 @@ from them only in name escaping (``handoff`` run).
 
 The models hold scalar setup and hold margins at the input pins, clock to
 output delays as tables over the output load, and the clock insertion delays.
-``write_timing_model`` sets the SDC's derates aside, so the models carry no
-OCV, and the chip must apply its own. No port driver was set, because the
+``write_timing_model`` sets the SDC's derates aside. The top applies its own
+derates to a model's delay arcs but not to its setup and hold checks, so the
+partition's model raises each input's setup and hold margin by what the
+partition's 5% derates (10% on the register file) take from the slack of that
+input's worst path, found with the derates on and off in the same session
+(7 to 15 ps at FF and 12 to 25 ps at SS on the clean rebuild of 32e5055). Its
+delay arcs carry no OCV. The top's model carries no OCV in its checks or its
+delay arcs, and the chip must apply its own. No port driver was set, because the
 clock port's driver would have entered every arc (10 ps at FF in the
 ``handoff`` run). The source latency that the SDC gives ``axi_clk`` does not
 enter the models, since a model written with it at 0 was the same, so the

@@ -253,6 +253,17 @@ until global and detailed routing are run.
      - 0
      - 13,673 own cells, 71.7%
 
+   * - `view_derates`_
+     - d46e732
+     - partition views, top of 24cf35e
+     - sign-off slack group with views that carry the derates in their checks
+     - +23.0 (capture)
+     - 0
+     - -3.6 (capture FF)
+     -
+     -
+     -
+
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
 .. _top_trunk_route: top_trunk_route.rst
@@ -270,3 +281,4 @@ until global and detailed routing are run.
 .. _flat_timing: flat_timing.rst
 .. _outline_resize: outline_resize.rst
 .. _clean_rebuild: clean_rebuild.rst
+.. _view_derates: view_derates.rst
