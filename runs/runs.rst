@@ -252,7 +252,6 @@ until global and detailed routing are run.
      - 0
      - 0
      - 13,673 own cells, 71.7%
-
    * - `view_derates`_
      - d46e732
      - partition views, top of 24cf35e
