@@ -397,16 +397,113 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets rerouted"
 
+# Registers, latches and clock gates that abut a new, moved or resized cell
+# in its row lose their wires as well, since the router found no access
+# point on two register pins of untouched nets there (DRT-1231).
+set dbu     [$block getDbUnitsPerMicron]
+set bin     [expr {5 * $dbu}]
+set reach   [expr {round(0.1 * $dbu)}]
+set buckets [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set name [$inst getName]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend buckets $x $inst
+  }
+  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]
+      || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $changed {
+  set box  [$inst getBBox]
+  set xlo  [expr {[$box xMin] - $reach}]
+  set xhi  [expr {[$box xMax] + $reach}]
+  set ylo  [expr {[$box yMin] + 1}]
+  set yhi  [expr {[$box yMax] - 1}]
+  for {set x [expr {$xlo / $bin}]} {$x <= $xhi / $bin} {incr x} {
+    if {![dict exists $buckets $x]} {
+      continue
+    }
+    foreach other [dict get $buckets $x] {
+      set near [$other getBBox]
+      if {[$near xMax] >= $xlo && [$near xMin] <= $xhi && [$near yMax] >= $ylo && [$near yMin] <= $yhi
+          && [regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG)} [[$other getMaster] getName]]} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set nearby 0
+foreach inst [dict values $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nearby
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells beside them, $nearby more nets rerouted"
+
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router can stop with DRT-1231 on a pin of an untouched net, whose old
+# wire a new neighbour has left without an access point. The nets of the
+# cells named lose their wires too, and the route starts again.
 set drc_report build/nilgiri_pim/reports/5_3_eco_drc.rpt
-detailed_route \
-  -output_drc           $drc_report \
-  -drc_report_iter_step 10 \
-  -verbose              1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc           $drc_report \
+      -drc_report_iter_step 10 \
+      -verbose              1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {![llength $pins] || $attempt == 3} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set nets [dict create]
+  foreach {match pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name for the router's pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $nets] more nets rerouted"
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
