@@ -31,15 +31,15 @@ pim_partition,bench_workload_loop_columns,256
 pim_partition,bench_workload_loop_end_ns,1508.18
 pim_partition,bench_workload_loop_start_ns,370.519
 pim_partition,bench_workload_start_ns,32.775
-pim_partition,cell_area_um2,3059.73
-pim_partition,core_area_um2,7069.08
-pim_partition,die_area_um2,7267.14
+pim_partition,cell_area_um2,3033.85
+pim_partition,core_area_um2,7431.6
+pim_partition,die_area_um2,7636.65
 pim_partition,excepted_endpoints,27
 pim_partition,exceptions,10
-pim_partition,hold_slack_ns,0.010017
+pim_partition,hold_slack_ns,0.007631
 pim_partition,period_ns,1.111
-pim_partition,power_mw,16.1894
-pim_partition,setup_slack_ns,0.026432
+pim_partition,power_mw,16.3883
+pim_partition,setup_slack_ns,0.026137
 pim_partition,synth_cells,22069
 pim_partition,timed_endpoints,21136
-pim_partition,wire_length_um,129742
+pim_partition,wire_length_um,133620
