@@ -262,6 +262,26 @@ until global and detailed routing are run.
      -
      -
      -
+   * - `rebuild_d46e732`_ (partition)
+     - d46e732
+     - partition
+     - clean rebuild to GDS, SIGNOFF PASS (27; 29 with --release)
+     - +26.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 23,912 cells, 54.05%
+   * - `rebuild_d46e732`_ (top)
+     - d46e732, ECO of 68acbfe
+     - top
+     - routed, ECO, GDS, sign-off: every item passes, FAIL on four stale pending rows
+     - +45.9 (capture)
+     - 0
+     - +6.6 (shift FF)
+     - 0
+     - 724 router markers, sign-off drc 0
+     - 16,463 own cells, 72.4%
 
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
@@ -281,3 +301,4 @@ until global and detailed routing are run.
 .. _outline_resize: outline_resize.rst
 .. _clean_rebuild: clean_rebuild.rst
 .. _view_derates: view_derates.rst
+.. _rebuild_d46e732: rebuild_d46e732.rst
