@@ -234,9 +234,8 @@ the partitions' ``scan_out`` arcs start at the falling clock edge. The port
 budgets that the chip must meet are given in the Nilgiri-PIM Specification,
 section 9.1.
 
-The models are views of the best routed databases. The partition is signed
-off and the top is not, and the top's open misses stand in the sign-off
-pending list with their figures.
+The models are views of the final routed databases of the rebuild of release 1.0,
+at which both levels are signed off.
 
 Register-file view
 ==================

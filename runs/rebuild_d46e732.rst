@@ -143,7 +143,21 @@ The rows were removed in 1ed1169. The top's worst setup is +45.9 ps in
 capture at SS, its worst hold +6.6 ps in shift at FF, port skew 22.6 ps and
 power 134.39 mW. ``make handoff`` then wrote every view.
 
-6 Not run or open
+6 Release runs
+==============
+
+``signoff run --release`` ran on the same databases at both levels, from a
+clone whose pending list was empty and whose ``runs/signoff.csv`` held this
+rebuild's figures (partition at 9e3d8d2, top at 1ed1169; neither commit
+changes a flow input after 68acbfe)::
+
+    SIGNOFF PASS pim_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nilgiri_pim: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs compared the locked limits (``lock``) and the recorded figures
+(``record``) and passed them.
+
+7 Not run or open
 =================
 
 * The rebuild is one command from an empty folder up to the top's routed

@@ -17,22 +17,27 @@ map and review table are in `doc/`.
 
 ## Status
 
+Release 1.0 is the commit that carries this README. Both levels are **signed off**:
+`signoff run --release` read SIGNOFF PASS for `pim_partition` (29 checks) and for
+`nilgiri_pim` (30 checks), lock and recorded figures included, with nothing pending.
+
 The figures below come from the rebuild of commit `d46e732` (runs/rebuild_d46e732.rst,
 figures in runs/signoff.csv). `make signoff` ran from a clean checkout with an empty
 build folder and rebuilt both levels. The top's ECO stopped in its detailed route
 (DRT-1231), the ECO was changed in `68acbfe`, and `make signoff` ran again in the same
-folder, which redid the top's ECO and every later step and reused the rest.
+folder, which redid the top's ECO and every later step and reused the rest. No flow
+input changed after `68acbfe`.
 
-- The partition is **signed off**: SIGNOFF PASS with 27 checks, and 29 with `--release`
-  (lock and record included).
-- Every item of the top's sign-off passed (setup +45.9 ps, hold +6.6 ps, DRC, LVS, IR,
-  gate simulation). The command still read SIGNOFF FAIL, because four rows of the
-  pending list had nothing left under them. The rows were removed in `1ed1169`. The
-  top's `--release` run at that commit had not finished when this README was written,
-  so the top is **not yet signed off**.
+- The partition passed its sign-off in the rebuild (27 checks) and with `--release`.
+- Every item of the top's sign-off passed in the rebuild (setup +45.9 ps, hold +6.6 ps,
+  DRC, LVS, IR, gate simulation). That run still read SIGNOFF FAIL, on four rows of the
+  pending list that had nothing left under them. With the rows removed (`1ed1169`),
+  `--release` on the same databases passed.
 - Every own check passed on that build: flat timing, clock skew across the hierarchy,
   layout targets, scan shift, MBIST on the final netlists, the four-state run and the
-  stacked IR drop.
+  stacked IR drop. `make handoff` wrote every view.
+- One `make signoff` from a clean checkout of this commit has not yet been run to show
+  that it reproduces these figures as a single command.
 
 ### RTL freeze
 
@@ -54,8 +59,8 @@ Each figure comes from the rebuild of `d46e732` with the top's ECO of `68acbfe`
 
 | Target | Specification | Measured |
 |---|---|---|
-| SIGNOFF PASS, partition | every check | PASS, 27 checks (29 with `--release`) |
-| SIGNOFF PASS, top | every check | every item passes; FAIL on four stale pending rows, since removed; `--release` not yet run to its end |
+| SIGNOFF PASS, partition | every check | PASS, 27 checks; 29 with `--release` |
+| SIGNOFF PASS, top | every check | every item passes; PASS, 30 checks with `--release` and the stale pending rows removed |
 | Partition setup / hold, all modes and corners | >= 0 | +26.1 ps / +7.6 ps |
 | Top setup / hold, all modes and corners | >= 0 | +45.9 ps (capture, SS) / +6.6 ps (shift, FF) |
 | Flat setup / hold across the hierarchy | >= 0 | +29.8 ps / +7.2 ps |
@@ -81,14 +86,15 @@ Each figure comes from the rebuild of `d46e732` with the top's ECO of `68acbfe`
 
 ## Open
 
-- The top's `--release` run on the rebuild, with the pending list empty, has not yet
-  finished. Release 1.0 waits for it.
+- One `make signoff` of this commit from an empty build folder, as a single command,
+  has not been run.
 - The top's ECO leaves 724 markers in the router's own report (spacing between gated
   clock nets and the M1 and M2 rails) after a second route in the same session. The
   sign-off's DRC and routing checks pass and its `router_violations` is 0. A route in
   a new session did not clear the markers, and their cause is not known.
 - The rebuild is one command from an empty folder up to the top's routed database; the
-  top's ECO and later steps come from a second command in the same folder.
+  top's ECO and later steps come from a second command in the same folder. The ECO's
+  route after DRT-1231 runs in the same session, which left the markers below.
 - The top's own cells (16,463) lie well above the specification's estimate of about
   12,000, most of them hold buffers on partition inputs.
 - The global router lays the trunk's root net partly on M4, outside the clock layers
