@@ -282,6 +282,16 @@ until global and detailed routing are run.
      - 0
      - 724 router markers, sign-off drc 0
      - 16,463 own cells, 72.4%
+   * - `eco_router_markers`_
+     - databases of the rebuild of d46e732
+     - top
+     - ECO database routed again with the tree's non-default rules off
+     -
+     -
+     -
+     -
+     - 0 (724 with the rules)
+     - unchanged
 
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
@@ -302,3 +312,4 @@ until global and detailed routing are run.
 .. _clean_rebuild: clean_rebuild.rst
 .. _view_derates: view_derates.rst
 .. _rebuild_d46e732: rebuild_d46e732.rst
+.. _eco_router_markers: eco_router_markers.rst

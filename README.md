@@ -88,13 +88,13 @@ Each figure comes from the rebuild of `d46e732` with the top's ECO of `68acbfe`
 
 - One `make signoff` of this commit from an empty build folder, as a single command,
   has not been run.
-- The top's ECO leaves 724 markers in the router's own report (spacing between gated
-  clock nets and the M1 and M2 rails) after a second route in the same session. The
-  sign-off's DRC and routing checks pass and its `router_violations` is 0. A route in
-  a new session did not clear the markers, and their cause is not known.
+- The top's ECO leaves 724 markers in the router's own report. Every one is a shortfall
+  of the clock tree's double-spacing rule on clock nets that the ECO's router rerouted:
+  with the rule taken off, the router reads 0 violations on the same wires
+  (runs/eco_router_markers.rst). The sign-off's DRC and routing checks pass. The ECO
+  still lets the router reroute clock nets; that is not changed in this release.
 - The rebuild is one command from an empty folder up to the top's routed database; the
-  top's ECO and later steps come from a second command in the same folder. The ECO's
-  route after DRT-1231 runs in the same session, which left the markers below.
+  top's ECO and later steps come from a second command in the same folder.
 - The top's own cells (16,463) lie well above the specification's estimate of about
   12,000, most of them hold buffers on partition inputs.
 - The global router lays the trunk's root net partly on M4, outside the clock layers
