@@ -49,6 +49,13 @@ wire length 131,663 um and 143,716 vias before and after. The same route
 with the rules kept (the rebuild's record, section 3) started at 410
 markers and did not reduce them.
 
+The same was done on the ECO database of the single-command rebuild of
+ac9b31e (``rebuild_ac9b31e.rst``), whose report holds 717 markers naming
+328 nets besides the supplies (263 clock nets, 250 of them with the rule,
+and 65 signal nets). With the rules taken off, the router read 0
+violations after its first pass, with wire length (132,529 um) and vias
+(151,079) unchanged.
+
 3 Result
 ========
 

@@ -292,6 +292,36 @@ until global and detailed routing are run.
      -
      - 0 (724 with the rules)
      - unchanged
+   * - `rebuild_ac9b31e`_ (partition)
+     - ac9b31e, one make signoff
+     - partition
+     - synthesis to GDS, views, sign-off: SIGNOFF PASS (28; 29 with --release)
+     - +26.1
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 23,912 cells, 54.05%
+   * - `rebuild_ac9b31e`_ (top)
+     - ac9b31e, one make signoff
+     - top
+     - synthesis to GDS, sign-off: SIGNOFF PASS (29; 30 with --release); every own check passes
+     - +46.5 (capture)
+     - 0
+     - +9.7 (shift FF)
+     - 0
+     - 717 router markers (tree spacing rule), sign-off drc 0
+     - 18,190 own cells, 72.58%
+   * - `mirroring_determinism`_
+     - placed top of the rebuild of ac9b31e
+     - top
+     - clock tree stage four times: two results with optimize_mirroring, one without
+     -
+     -
+     -
+     -
+     -
+     - 3,227 hold buffers in each
 
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
@@ -313,3 +343,5 @@ until global and detailed routing are run.
 .. _view_derates: view_derates.rst
 .. _rebuild_d46e732: rebuild_d46e732.rst
 .. _eco_router_markers: eco_router_markers.rst
+.. _rebuild_ac9b31e: rebuild_ac9b31e.rst
+.. _mirroring_determinism: mirroring_determinism.rst

@@ -8,20 +8,20 @@ nilgiri_pim,bench_workload_loop_columns,256
 nilgiri_pim,bench_workload_loop_end_ns,1508.18
 nilgiri_pim,bench_workload_loop_start_ns,370.519
 nilgiri_pim,bench_workload_start_ns,32.775
-nilgiri_pim,cell_area_um2,1851.95
+nilgiri_pim,cell_area_um2,1977.28
 nilgiri_pim,column_lane_cycles,16
 nilgiri_pim,core_area_um2,87319.6
 nilgiri_pim,die_area_um2,88108
 nilgiri_pim,excepted_endpoints,1548
 nilgiri_pim,exceptions,14
-nilgiri_pim,hold_slack_ns,0.006625
+nilgiri_pim,hold_slack_ns,0.009715
 nilgiri_pim,max_delays_ns,1
 nilgiri_pim,period_ns,1.111
-nilgiri_pim,power_mw,134.392
-nilgiri_pim,setup_slack_ns,0.045872
+nilgiri_pim,power_mw,134.919
+nilgiri_pim,setup_slack_ns,0.04645
 nilgiri_pim,synth_cells,6379
 nilgiri_pim,timed_endpoints,31136
-nilgiri_pim,wire_length_um,131664
+nilgiri_pim,wire_length_um,132529
 pim_partition,bench_column_cycles,4
 pim_partition,bench_cycles,1452
 pim_partition,bench_lanes,4

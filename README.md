@@ -17,27 +17,39 @@ map and review table are in `doc/`.
 
 ## Status
 
-Release 1.0 is the commit that carries this README. Both levels are **signed off**:
-`signoff run --release` read SIGNOFF PASS for `pim_partition` (29 checks) and for
-`nilgiri_pim` (30 checks), lock and recorded figures included, with nothing pending.
+Release 1.0 is commit `ac9b31e` (tag `v1.0`). Its README gave both levels as signed
+off, from the rebuild of `d46e732` (runs/rebuild_d46e732.rst).
 
-The figures below come from the rebuild of commit `d46e732` (runs/rebuild_d46e732.rst,
-figures in runs/signoff.csv). `make signoff` ran from a clean checkout with an empty
-build folder and rebuilt both levels. The top's ECO stopped in its detailed route
-(DRT-1231), the ECO was changed in `68acbfe`, and `make signoff` ran again in the same
-folder, which redid the top's ECO and every later step and reused the rest. No flow
-input changed after `68acbfe`.
+One `make signoff` from a clean checkout of `ac9b31e` with an empty build folder has
+since signed off both levels as a single command (runs/rebuild_ac9b31e.rst), beside the
+locked limits, in 3 h 45 min on 8 threads:
 
-- The partition passed its sign-off in the rebuild (27 checks) and with `--release`.
-- Every item of the top's sign-off passed in the rebuild (setup +45.9 ps, hold +6.6 ps,
-  DRC, LVS, IR, gate simulation). That run still read SIGNOFF FAIL, on four rows of the
-  pending list that had nothing left under them. With the rows removed (`1ed1169`),
-  `--release` on the same databases passed.
-- Every own check passed on that build: flat timing, clock skew across the hierarchy,
-  layout targets, scan shift, MBIST on the final netlists, the four-state run and the
-  stacked IR drop. `make handoff` wrote every view.
-- One `make signoff` from a clean checkout of this commit has not yet been run to show
-  that it reproduces these figures as a single command.
+    SIGNOFF PASS pim_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nilgiri_pim: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check passed in that run (flat timing, clock skew across the hierarchy, layout
+targets, scan shift, MBIST on the final netlists, four-state run, coverage, stacked IR
+drop), and `make handoff` wrote every view. **The figures below come from that run**;
+runs/signoff.csv holds its record, and the layout pictures were drawn from it.
+
+`signoff run --release` then ran on that run's databases, beside the locked limits, so
+both levels are **signed off** on them:
+
+    partition, either record (its rows are equal):  SIGNOFF PASS pim_partition: 29 passed
+    top, with this README's runs/signoff.csv:       SIGNOFF PASS nilgiri_pim: 30 passed
+    top, with release 1.0's runs/signoff.csv:       SIGNOFF FAIL nilgiri_pim: 29 passed; failed: record
+                                                    (cell_area_um2: 1977.3, recorded as 1852, within 37)
+
+- The partition's figures equal those of release 1.0's README, and its netlist and
+  timing views came out byte for byte the same.
+- The top's did not repeat. Its clock tree stage calls `optimize_mirroring`, which gives
+  different results on the same input (runs/mirroring_determinism.rst), and every later
+  stage follows. The ECO then needed 3,107 buffers against 1,190, and the top's cell area
+  is 1,977.3 um2 against release 1.0's 1,852.0 um2 (+6.8%), outside the sign-off's 2%
+  record tolerance. Release 1.0's top figures are therefore not reproduced within that
+  tolerance, and a further rebuild may give other top figures than those below.
+- Commits after `ac9b31e` change only the README, runs/ (records, runs/signoff.csv and
+  the layout pictures) and no flow, RTL, constraint or test file.
 
 ### RTL freeze
 
@@ -50,34 +62,34 @@ at SS, commit `44c8615`).
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
 | `pim_partition` | 57.024 x 133.92 | 55.944 x 132.84, at (0.54, 0.54) | 54.05% routed (cells, taps and macros over the core) |
-| `nilgiri_pim` | 537.408 x 163.95 | 536.328 x 162.81, at (0.54, 0.54) | 72.4% routed (partitions counted) |
+| `nilgiri_pim` | 537.408 x 163.95 | 536.328 x 162.81, at (0.54, 0.54) | 72.58% routed (partitions counted) |
 
 ### Figures against the specification
 
-Each figure comes from the rebuild of `d46e732` with the top's ECO of `68acbfe`
-(runs/rebuild_d46e732.rst) unless the row says otherwise.
+Each figure comes from the single-command rebuild of `ac9b31e` (runs/rebuild_ac9b31e.rst)
+unless the row says otherwise.
 
 | Target | Specification | Measured |
 |---|---|---|
-| SIGNOFF PASS, partition | every check | PASS, 27 checks; 29 with `--release` |
-| SIGNOFF PASS, top | every check | every item passes; PASS, 30 checks with `--release` and the stale pending rows removed |
+| SIGNOFF PASS, partition | every check | PASS, 28 checks; PASS, 29 checks with `--release` |
+| SIGNOFF PASS, top | every check | PASS, 29 checks; PASS, 30 checks with `--release` against this record (FAIL on `record` against release 1.0's) |
 | Partition setup / hold, all modes and corners | >= 0 | +26.1 ps / +7.6 ps |
-| Top setup / hold, all modes and corners | >= 0 | +45.9 ps (capture, SS) / +6.6 ps (shift, FF) |
-| Flat setup / hold across the hierarchy | >= 0 | +29.8 ps / +7.2 ps |
+| Top setup / hold, all modes and corners | >= 0 | +46.5 ps (capture, SS) / +9.7 ps (shift, FF) |
+| Flat setup / hold across the hierarchy | >= 0 | +22.7 ps (capture, SS) / +7.6 ps (FF) |
 | Partition cells at synthesis | about 24,000 | 22,069 at LANES = 4 |
-| Top own cells | about 12,000 | 6,379 at synthesis, 10,977 placed, 16,463 final (hold buffers on the partition inputs) |
-| Block placed cells | about 204,000 | 207,759 final (8 x 23,912 + 16,463) |
+| Top own cells | about 12,000 | 6,379 at synthesis, 10,977 placed, 18,190 final (hold buffers on the partition inputs) |
+| Block placed cells | about 204,000 | 209,486 final (8 x 23,912 + 18,190) |
 | Partition utilization | 54% | 54.05% |
 | Top channels | at most 12 um | 10.37 um |
-| SLVT share | at most 35% | 24.1% partition, 6.5% top |
-| Clock skew across the hierarchy | 100 ps | 66.8 ps at SS, 48.4 ps at FF |
-| Port-register insertion | 55.6 ps | -28.0 ps at SS, -19.4 ps at FF (`clk`) |
-| Port skew | 55.6 ps (limit file) | partition 29.8 ps, top 22.6 ps |
+| SLVT share | at most 35% | 24.1% partition, 5.8% top |
+| Clock skew across the hierarchy | 100 ps | 68.3 ps at SS; 46.0 ps at FF on `clk`, 52.2 ps with `axi_clk` |
+| Port-register insertion | 55.6 ps | -27.6 ps at SS, -22.4 ps at FF (`clk`) |
+| Port skew | 55.6 ps on `clk` (limit file) | partition 26.3 ps (`clk`; 29.8 ps in shift), top 10.2 ps (`clk`), 9.0 ps (`axi_clk`), 22.6 ps (`tck`) |
 | Static IR, partition share | 0.4% | 0.210% VDD at 16.39 mW (the workload's full-rate loop) |
-| Static IR, top share | 2.0% | 0.663% VDD at 134.39 mW (bumps as sources) |
-| Static IR at 1.25 times peak power, stacked | 3% per rail | VDD 1.091%, VSS 1.054% (`make ir-peak`) |
+| Static IR, top share | 2.0% | 0.794% VDD at 134.92 mW (bumps as sources) |
+| Static IR at 1.25 times peak power, stacked | 3% per rail | VDD 1.255%, VSS 1.057% (`make ir-peak`) |
 | Scan shift on the final netlists | every chain | 76 of 76 chains, 0 mismatches |
-| BIST from the TAP on the final netlists | 32 macros within 5,000 cycles | all pass in 689 cycles; injected faults named in partitions 5 and 1 |
+| BIST from the TAP on the final netlists | 32 macros within 5,000 cycles | all pass in 689 cycles; injected faults named (macro 22 in partition 5, macro 4 in partition 1) |
 | Column to VRF write | at most 9 cycles | 9 (asserted in every bench run) |
 | Throughput | one column per 16/LANES cycles | 4.0 cycles at 4 lanes |
 | Scan chains | at most 400, within 5% | partition 9 of 238 to 239, top 4 of 329 to 332 |
@@ -86,16 +98,18 @@ Each figure comes from the rebuild of `d46e732` with the top's ECO of `68acbfe`
 
 ## Open
 
-- One `make signoff` of this commit from an empty build folder, as a single command,
-  has not been run.
-- The top's ECO leaves 724 markers in the router's own report. Every one is a shortfall
-  of the clock tree's double-spacing rule on clock nets that the ECO's router rerouted:
-  with the rule taken off, the router reads 0 violations on the same wires
-  (runs/eco_router_markers.rst). The sign-off's DRC and routing checks pass. The ECO
-  still lets the router reroute clock nets; that is not changed in this release.
-- The rebuild is one command from an empty folder up to the top's routed database; the
-  top's ECO and later steps come from a second command in the same folder.
-- The top's own cells (16,463) lie well above the specification's estimate of about
+- The top's figures do not repeat from one rebuild to the next: `optimize_mirroring`
+  gives different results on the same input (runs/mirroring_determinism.rst). Without
+  it, the top's clock tree stage wrote the same database twice. The step is still in the
+  flow (five calls); taking it out changes both levels and needs a new rebuild and a
+  second one to show that the figures repeat.
+- The top's ECO leaves markers in the router's own report (717 in this run, 724 in the
+  rebuild of `d46e732`). Every one is a shortfall of the clock tree's double-spacing
+  rule on clock nets that the ECO's router rerouted: with the rule taken off, the router
+  reads 0 violations on the same wires in both builds (runs/eco_router_markers.rst). The
+  sign-off's DRC and routing checks pass. The ECO still lets the router reroute clock
+  nets.
+- The top's own cells (18,190) lie well above the specification's estimate of about
   12,000, most of them hold buffers on partition inputs.
 - The global router lays the trunk's root net partly on M4, outside the clock layers
   (runs/top_trunk_route.rst). The cause is not found; skew passes with it.
@@ -121,8 +135,8 @@ views, scan shift simulation and full sign-off, then the top's flow, scan shift
 simulation, flat timing, clock skew, layout targets, four-state run, coverage and full
 sign-off, MBIST from the TAP on the final netlists, and last the stacked IR drop at 1.25
 times peak power. The partition's checks run beside the top's flow. It runs each step
-even after a failure and fails at the end if one failed. On 8 cores the first command ran 2 h 59 min and stopped in the top's ECO, and the
-second ran 2 h 21 min from the ECO on (runs/rebuild_d46e732.rst).
+even after a failure and fails at the end if one failed. From an empty build folder on 8
+threads it ran 3 h 45 min (runs/rebuild_ac9b31e.rst).
 
 | Target | Does |
 |---|---|
