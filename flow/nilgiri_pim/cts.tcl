@@ -422,7 +422,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold  -hold_margin  10
 
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is left out: in the installed OpenROAD it gives different
+# results on the same input (runs/mirroring_determinism.rst), and the stages
+# must repeat exactly.
 check_placement -verbose
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

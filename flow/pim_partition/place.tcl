@@ -43,7 +43,9 @@ estimate_parasitics -placement
 # Detailed placement
 # ----------------------------------------------------------------------------
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is left out: in the installed OpenROAD it gives different
+# results on the same input (runs/mirroring_determinism.rst), and the stages
+# must repeat exactly.
 check_placement -verbose
 
 # Repair buffers join the supplies here, after the grid stage

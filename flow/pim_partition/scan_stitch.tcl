@@ -203,7 +203,9 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is left out: in the installed OpenROAD it gives different
+# results on the same input (runs/mirroring_determinism.rst), and the stages
+# must repeat exactly.
 check_placement -verbose
 global_connect
 
