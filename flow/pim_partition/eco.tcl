@@ -100,11 +100,53 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router can stop with DRT-1231 on a pin of an untouched net, whose old
+# wire a moved or new neighbour has left without an access point (the rebuild
+# of 080dcd7 stopped so on a scan input of an operand register). The nets of
+# the cells named lose their wires too, and the route starts again, as in the
+# top's ECO.
 set drc_report build/pim_partition/reports/5_3_eco_drc.rpt
-detailed_route \
-  -output_drc           $drc_report \
-  -drc_report_iter_step 10 \
-  -verbose              1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc           $drc_report \
+      -drc_report_iter_step 10 \
+      -verbose              1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {![llength $pins] || $attempt == 3} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set nets [dict create]
+  foreach {match pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name for the router's pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $nets] more nets rerouted"
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
