@@ -41,9 +41,11 @@ foreach net [$block getNets] {
     dict set before_pins [$net getName] [net_pins $net]
   }
 }
-set before_places [dict create]
+set before_places  [dict create]
+set before_masters [dict create]
 foreach inst [$block getInsts] {
-  dict set before_places [$inst getName] [$inst getLocation]
+  dict set before_places  [$inst getName] [$inst getLocation]
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -54,7 +56,23 @@ global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10
+
+# Unchanged cells are locked, so that only new and resized cells move, as in
+# the top's ECO. Moved registers would take their clock nets, which carry the
+# clock tree's double-spacing rule, into the reroute.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -94,6 +112,64 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [llength $moved] cells placed or moved, [dict size $touched] nets rerouted"
+
+# Registers, latches and clock gates that abut a new, moved or resized cell
+# in its row lose their signal wires as well, as in the top's ECO, since the
+# router found no access point on the scan input of such a register
+# (DRT-1231 in the rebuild of 080dcd7). Their clock nets keep their wires.
+set dbu     [$block getDbUnitsPerMicron]
+set bin     [expr {5 * $dbu}]
+set reach   [expr {round(0.1 * $dbu)}]
+set buckets [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set name [$inst getName]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend buckets $x $inst
+  }
+  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]
+      || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $changed {
+  set box  [$inst getBBox]
+  set xlo  [expr {[$box xMin] - $reach}]
+  set xhi  [expr {[$box xMax] + $reach}]
+  set ylo  [expr {[$box yMin] + 1}]
+  set yhi  [expr {[$box yMax] - 1}]
+  for {set x [expr {$xlo / $bin}]} {$x <= $xhi / $bin} {incr x} {
+    if {![dict exists $buckets $x]} {
+      continue
+    }
+    foreach other [dict get $buckets $x] {
+      set near [$other getBBox]
+      if {[$near xMax] >= $xlo && [$near xMin] <= $xhi && [$near yMax] >= $ylo && [$near yMin] <= $yhi
+          && [regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG)} [[$other getMaster] getName]]} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set nearby 0
+foreach inst [dict values $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nearby
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells beside them, $nearby more nets rerouted"
 
 global_route -end_incremental
 
