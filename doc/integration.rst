@@ -70,10 +70,10 @@ The chip's bumps are expected on a 50 um grid from (25, 25) um, in columns
 i = 0 to 10 and rows j = 0 to 2, with VDD where i + j is even and VSS where it
 is odd. That gives 17 VDD and 16 VSS bumps over the block. Each 16 um pad must
 reach the M9 straps under it, since the IR analysis feeds the grid at points
-every 4 um along those straps. With these sources the static drop was 0.505%
-in the top (``top_final`` run) and 0.203% in the partition (``partition_final``
-run) at the workload's power, both on the outline before the resize. The chip's drop up to the bumps comes on top of
-these figures.
+every 4 um along those straps. With these sources the sign-off's static drop
+on VDD was 0.794% in the top and 0.210% in the partition at the workload's
+power, in the single-command rebuild of release 1.0. The chip's drop up to
+the bumps comes on top of these figures.
 
 Clocks
 ======
@@ -87,21 +87,31 @@ are timed as synchronous. The block's SDC gives ``axi_clk`` a source latency of
 at all corners. ``tck`` runs at up to 50 MHz and is asynchronous to both.
 While ``test_mode`` is 1 the ``axi_clk`` pin is not used.
 
-The top's timing models carry the clock insertion delay from each clock pin
-as ``max_clock_tree_path`` and ``min_clock_tree_path``. The maximum values for
-a rising edge are given in the following table (``handoff`` run).
+The clock insertion delay from each clock pin to the registers of both
+levels, as the flat timing check measured it on the routed databases in mode
+``func`` (``make flat-timing`` in the single-command rebuild of release 1.0),
+is given in the following table as minimum, mean and maximum over the
+registers. The TT corner is not part of that check.
 
-===========  ======  ======  ======
-Clock        SS      TT      FF
-===========  ======  ======  ======
-``clk``      571 ps  416 ps  325 ps
-``axi_clk``  523 ps  382 ps  300 ps
-===========  ======  ======  ======
+===========  =======================  =======================
+Clock        SS (ps)                  FF (ps)
+===========  =======================  =======================
+``clk``      465.6 / 510.7 / 533.9    281.6 / 309.9 / 327.7
+``axi_clk``  471.5 / 480.2 / 492.2    275.5 / 281.5 / 291.2
+``tck``      169.7 / 171.2 / 179.0    109.9 / 111.1 / 115.4
+===========  =======================  =======================
 
-The minimum values in the same models spread further below the maximum than
-the register arrivals measured on the layout (``top_final`` run), and the
-difference has not been traced, so a chip clock tree should be balanced to
-the maximum.
+On ``clk`` the top's own registers lie at 484.4 to 492.2 ps at SS and 288.4
+to 294.4 ps at FF, and the registers inside the partitions at 478.9 to
+533.9 ps and 289.2 to 327.7 ps.
+
+The top's timing models also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` for each clock pin, but their values do not describe
+this tree. In the models of the same rebuild, ``clk`` has a maximum of
+207.9 ps for a rising edge at SS, below every register latency of the table,
+and at FF a minimum of 265.1 ps above its maximum of 131.8 ps. The cause has
+not been traced. A chip clock tree should be balanced to the flat figures
+above, not to the models' clock-tree values.
 
 Resets
 ======
@@ -149,9 +159,9 @@ The scan chain description of each level comes with the hand-off views. It
 lists every chain with its scan input and output pins, its flip-flops, lockup
 latches and length, then every element in shift order with its kind and its
 clock branch. The top's description also maps each partition chain to its
-top pins. A partition chain holds 238 or 239 flip-flops and 2 to 15 lockup
-latches, and a top chain 327 to 329 flip-flops and 19 to 40 latches
-(``handoff`` run). Every SDFHx1 inverts from SI to QN, so a chain inverts
+top pins. In the hand-off views of the single-command rebuild of release 1.0,
+a partition chain holds 238 or 239 flip-flops and 3 to 15 lockup latches,
+and a top chain 329 to 332 flip-flops and 22 to 41 latches. Every SDFHx1 inverts from SI to QN, so a chain inverts
 once for each flip-flop.
 
 Every partition chain ends on a lockup latch that is open while ``clk`` is
