@@ -71,8 +71,8 @@ i = 0 to 10 and rows j = 0 to 2, with VDD where i + j is even and VSS where it
 is odd. That gives 17 VDD and 16 VSS bumps over the block. Each 16 um pad must
 reach the M9 straps under it, since the IR analysis feeds the grid at points
 every 4 um along those straps. With these sources the sign-off's static drop
-on VDD was 0.794% in the top and 0.210% in the partition at the workload's
-power, in the single-command rebuild of release 1.0. The chip's drop up to
+on VDD was 0.629% in the top and 0.210% in the partition at the workload's
+power, in build E of release 1.0.1. The chip's drop up to
 the bumps comes on top of these figures.
 
 Clocks
@@ -89,27 +89,27 @@ While ``test_mode`` is 1 the ``axi_clk`` pin is not used.
 
 The clock insertion delay from each clock pin to the registers of both
 levels, as the flat timing check measured it on the routed databases in mode
-``func`` (``make flat-timing`` in the single-command rebuild of release 1.0),
+``func`` (``make flat-timing`` in build E of release 1.0.1),
 is given in the following table as minimum, mean and maximum over the
 registers. The TT corner is not part of that check.
 
 ===========  =======================  =======================
 Clock        SS (ps)                  FF (ps)
 ===========  =======================  =======================
-``clk``      465.6 / 510.7 / 533.9    281.6 / 309.9 / 327.7
-``axi_clk``  471.5 / 480.2 / 492.2    275.5 / 281.5 / 291.2
-``tck``      169.7 / 171.2 / 179.0    109.9 / 111.1 / 115.4
+``clk``      460.2 / 499.7 / 519.8    277.5 / 300.9 / 317.2
+``axi_clk``  463.9 / 474.8 / 486.1    271.3 / 278.3 / 286.0
+``tck``      168.9 / 171.1 / 179.1    109.3 / 111.0 / 115.5
 ===========  =======================  =======================
 
-On ``clk`` the top's own registers lie at 484.4 to 492.2 ps at SS and 288.4
-to 294.4 ps at FF, and the registers inside the partitions at 478.9 to
-533.9 ps and 289.2 to 327.7 ps.
+On ``clk`` the top's own registers lie at 484.8 to 495.0 ps at SS and 288.6
+to 297.6 ps at FF, and the registers inside the partitions at 475.1 to
+519.8 ps and 285.6 to 317.2 ps.
 
 The top's timing models also carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for each clock pin, but their values do not describe
-this tree. In the models of the same rebuild, ``clk`` has a maximum of
-207.9 ps for a rising edge at SS, below every register latency of the table,
-and at FF a minimum of 265.1 ps above its maximum of 131.8 ps. The cause has
+this tree. In the models of the same build, ``clk`` has a maximum of
+197.4 ps for a rising edge at SS, below every register latency of the table,
+and at FF a minimum of 261.1 ps above its maximum of 123.2 ps. The cause has
 not been traced. A chip clock tree should be balanced to the flat figures
 above, not to the models' clock-tree values.
 
@@ -159,7 +159,7 @@ The scan chain description of each level comes with the hand-off views. It
 lists every chain with its scan input and output pins, its flip-flops, lockup
 latches and length, then every element in shift order with its kind and its
 clock branch. The top's description also maps each partition chain to its
-top pins. In the hand-off views of the single-command rebuild of release 1.0,
+top pins. In the hand-off views of build E of release 1.0.1,
 a partition chain holds 238 or 239 flip-flops and 3 to 15 lockup latches,
 and a top chain 329 to 332 flip-flops and 22 to 41 latches. Every SDFHx1 inverts from SI to QN, so a chain inverts
 once for each flip-flop.
@@ -244,8 +244,8 @@ the partitions' ``scan_out`` arcs start at the falling clock edge. The port
 budgets that the chip must meet are given in the Nilgiri-PIM Specification,
 section 9.1.
 
-The models are views of the final routed databases of the rebuild of release 1.0,
-at which both levels are signed off.
+The models are views of the final routed databases of build E of release
+1.0.1, at which both levels are signed off.
 
 Register-file view
 ==================

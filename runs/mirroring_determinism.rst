@@ -39,9 +39,8 @@ partition's placement, scan stitching and clock tree; the top's placement
 and clock tree). Only one pair of runs without it was made, which shows the
 top's clock tree stage repeating once, not that every stage repeats.
 
-Not done: the flow still calls the step, so the release's figures carry
-this spread. Taking it out of all five places changes both levels' results
-and needs a new rebuild, and then a second one to show that the figures
-repeat. At the top's clock tree stage mirroring reduced the half-perimeter
-wire length by 1.2% (the stage's log in the rebuild), which is what leaving
-it out costs there.
+At the time of these runs the flow still called the step, so release 1.0's
+figures carry this spread. At the top's clock tree stage mirroring reduced
+the half-perimeter wire length by 1.2% (the stage's log in the rebuild),
+which is what leaving it out costs there. 080dcd7 took the step out of all
+five places; ``rebuild_nomirror.rst`` records the two builds that followed.

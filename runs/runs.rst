@@ -322,6 +322,46 @@ until global and detailed routing are run.
      -
      -
      - 3,227 hold buffers in each
+   * - `rebuild_nomirror`_ (080dcd7)
+     - 080dcd7, builds E and F from empty folders
+     - partition
+     - ECO: detailed route stopped on DRT-1231 in both
+     -
+     -
+     -
+     - 0
+     -
+     - stages up to the route equal in both
+   * - `rebuild_nomirror`_ (5ac2f7b)
+     - 5ac2f7b, same folders
+     - partition
+     - ECO route started again in the session; stopped before the top's route
+     -
+     -
+     -
+     -
+     - 495 router markers, one short
+     -
+   * - `rebuild_nomirror`_ (partition)
+     - fe5dd35, same folders
+     - partition
+     - ECO to GDS, views, sign-off: SIGNOFF PASS (28; 29 with --release), equal in both builds
+     - +22.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 493 router markers, sign-off drc, lvs and routing pass
+     - 23,960 cells, 54.1%
+   * - `rebuild_nomirror`_ (top)
+     - fe5dd35, same folders
+     - top
+     - synthesis to GDS, sign-off: SIGNOFF PASS (29; 30 with --release), equal in both builds; every own check passes
+     - +30.3 (capture)
+     - 0
+     - +9.7 (capture FF)
+     - 0
+     - 0 router markers, sign-off drc 0
+     - 15,818 own cells, 72.38%
 
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
@@ -345,3 +385,4 @@ until global and detailed routing are run.
 .. _eco_router_markers: eco_router_markers.rst
 .. _rebuild_ac9b31e: rebuild_ac9b31e.rst
 .. _mirroring_determinism: mirroring_determinism.rst
+.. _rebuild_nomirror: rebuild_nomirror.rst

@@ -17,39 +17,47 @@ map and review table are in `doc/`.
 
 ## Status
 
-Release 1.0 is commit `ac9b31e` (tag `v1.0`). Its README gave both levels as signed
-off, from the rebuild of `d46e732` (runs/rebuild_d46e732.rst).
+Release 1.0.1 is the commit titled "Release 1.0.1" (tag `v1.0.1`). Both levels are
+**signed off** on the databases of build E below: `signoff run --release`, beside the
+locked limits and with the recorded figures of runs/signoff.csv, read
 
-One `make signoff` from a clean checkout of `ac9b31e` with an empty build folder has
-since signed off both levels as a single command (runs/rebuild_ac9b31e.rst), beside the
-locked limits, in 3 h 45 min on 8 threads:
+    SIGNOFF PASS pim_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nilgiri_pim: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0.1 changes the flow of release 1.0 (`ac9b31e`, tag `v1.0`) in two ways and
+changes no RTL, constraint or test:
+
+- `optimize_mirroring` is no longer called (five calls). It gave different results on
+  the same input (runs/mirroring_determinism.rst), so release 1.0's top figures did not
+  repeat: a clean rebuild of `ac9b31e` gave a top cell area of 1,977.3 um2 against the
+  recorded 1,852.0 um2, outside the sign-off's 2% record tolerance.
+- The partition's ECO does what the top's ECO does: unchanged cells stay in place,
+  registers beside a changed cell lose their signal wires, and the detailed route starts
+  again in the same session after DRT-1231. Without these the partition's ECO stopped on
+  DRT-1231 once `optimize_mirroring` was gone.
+
+Two builds of that flow, E and F, ran side by side, each `make signoff NUM_CORES=7
+SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record` and then `make handoff NUM_CORES=4` in a clone of
+its own beside the locked limits (runs/rebuild_nomirror.rst). In both:
 
     SIGNOFF PASS pim_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS nilgiri_pim: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: every step passed
 
-Every own check passed in that run (flat timing, clock skew across the hierarchy, layout
-targets, scan shift, MBIST on the final netlists, four-state run, coverage, stacked IR
-drop), and `make handoff` wrote every view. **The figures below come from that run**;
-runs/signoff.csv holds its record, and the layout pictures were drawn from it.
+Their records (runs/signoff.csv) are equal line for line, and their final databases and
+netlists at both levels are equal byte for byte; their GDS files differ only in the
+date fields of the library and structure headers. **The figures below come from build
+E**, and the layout pictures were drawn from it.
 
-`signoff run --release` then ran on that run's databases, beside the locked limits, so
-both levels are **signed off** on them:
-
-    partition, either record (its rows are equal):  SIGNOFF PASS pim_partition: 29 passed
-    top, with this README's runs/signoff.csv:       SIGNOFF PASS nilgiri_pim: 30 passed
-    top, with release 1.0's runs/signoff.csv:       SIGNOFF FAIL nilgiri_pim: 29 passed; failed: record
-                                                    (cell_area_um2: 1977.3, recorded as 1852, within 37)
-
-- The partition's figures equal those of release 1.0's README, and its netlist and
-  timing views came out byte for byte the same.
-- The top's did not repeat. Its clock tree stage calls `optimize_mirroring`, which gives
-  different results on the same input (runs/mirroring_determinism.rst), and every later
-  stage follows. The ECO then needed 3,107 buffers against 1,190, and the top's cell area
-  is 1,977.3 um2 against release 1.0's 1,852.0 um2 (+6.8%), outside the sign-off's 2%
-  record tolerance. Release 1.0's top figures are therefore not reproduced within that
-  tolerance, and a further rebuild may give other top figures than those below.
-- Commits after `ac9b31e` change only the README, runs/ (records, runs/signoff.csv and
-  the layout pictures) and no flow, RTL, constraint or test file.
+How far this shows that a clean `make signoff` of the release commit repeats: both build
+folders were empty when the builds began at `080dcd7`. The partition's ECO stopped on
+DRT-1231 there; at `5ac2f7b` it ended at 495 router markers, one of them a short, and
+the builds were stopped. Each build was started again in its own folder at `fe5dd35`,
+where make kept every stage before the partition's ECO (their inputs are the same at the
+three commits, and they had come out byte for byte the same in both builds) and built
+everything from the partition's ECO on. The release commit has the flow files of
+`fe5dd35`. One `make signoff` from an empty folder at the release commit has not been
+run.
 
 ### RTL freeze
 
@@ -61,33 +69,33 @@ at SS, commit `44c8615`).
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
-| `pim_partition` | 57.024 x 133.92 | 55.944 x 132.84, at (0.54, 0.54) | 54.05% routed (cells, taps and macros over the core) |
-| `nilgiri_pim` | 537.408 x 163.95 | 536.328 x 162.81, at (0.54, 0.54) | 72.58% routed (partitions counted) |
+| `pim_partition` | 57.024 x 133.92 | 55.944 x 132.84, at (0.54, 0.54) | 54.10% routed (cells, taps and macros over the core) |
+| `nilgiri_pim` | 537.408 x 163.95 | 536.328 x 162.81, at (0.54, 0.54) | 72.38% routed (partitions counted) |
 
 ### Figures against the specification
 
-Each figure comes from the single-command rebuild of `ac9b31e` (runs/rebuild_ac9b31e.rst)
-unless the row says otherwise.
+Each figure comes from build E of release 1.0.1 (runs/rebuild_nomirror.rst), built at
+`fe5dd35`, whose flow files the release commit carries. Build F gave the same record.
 
 | Target | Specification | Measured |
 |---|---|---|
-| SIGNOFF PASS, partition | every check | PASS, 28 checks; PASS, 29 checks with `--release` |
-| SIGNOFF PASS, top | every check | PASS, 29 checks; PASS, 30 checks with `--release` against this record (FAIL on `record` against release 1.0's) |
-| Partition setup / hold, all modes and corners | >= 0 | +26.1 ps / +7.6 ps |
-| Top setup / hold, all modes and corners | >= 0 | +46.5 ps (capture, SS) / +9.7 ps (shift, FF) |
-| Flat setup / hold across the hierarchy | >= 0 | +22.7 ps (capture, SS) / +7.6 ps (FF) |
+| SIGNOFF PASS, partition | every check | PASS, 28 checks in both builds; PASS, 29 checks with `--release` |
+| SIGNOFF PASS, top | every check | PASS, 29 checks in both builds; PASS, 30 checks with `--release` |
+| Partition setup / hold, all modes and corners | >= 0 | +22.6 ps (capture, SS) / +10.0 ps (capture, FF) |
+| Top setup / hold, all modes and corners | >= 0 | +30.3 ps (capture, SS) / +9.7 ps (capture, FF) |
+| Flat setup / hold across the hierarchy | >= 0 | +26.3 ps (SS) / +5.8 ps (FF) |
 | Partition cells at synthesis | about 24,000 | 22,069 at LANES = 4 |
-| Top own cells | about 12,000 | 6,379 at synthesis, 10,977 placed, 18,190 final (hold buffers on the partition inputs) |
-| Block placed cells | about 204,000 | 209,486 final (8 x 23,912 + 18,190) |
-| Partition utilization | 54% | 54.05% |
+| Top own cells | about 12,000 | 6,379 at synthesis, 10,976 placed, 15,818 final (hold buffers on the partition inputs) |
+| Block placed cells | about 204,000 | 207,498 final (8 x 23,960 + 15,818) |
+| Partition utilization | 54% | 54.10% |
 | Top channels | at most 12 um | 10.37 um |
-| SLVT share | at most 35% | 24.1% partition, 5.8% top |
-| Clock skew across the hierarchy | 100 ps | 68.3 ps at SS; 46.0 ps at FF on `clk`, 52.2 ps with `axi_clk` |
-| Port-register insertion | 55.6 ps | -27.6 ps at SS, -22.4 ps at FF (`clk`) |
-| Port skew | 55.6 ps on `clk` (limit file) | partition 26.3 ps (`clk`; 29.8 ps in shift), top 10.2 ps (`clk`), 9.0 ps (`axi_clk`), 22.6 ps (`tck`) |
-| Static IR, partition share | 0.4% | 0.210% VDD at 16.39 mW (the workload's full-rate loop) |
-| Static IR, top share | 2.0% | 0.794% VDD at 134.92 mW (bumps as sources) |
-| Static IR at 1.25 times peak power, stacked | 3% per rail | VDD 1.255%, VSS 1.057% (`make ir-peak`) |
+| SLVT share | at most 35% | 24.1% partition, 6.7% top |
+| Clock skew across the hierarchy | 100 ps | 59.6 ps at SS; 39.7 ps at FF on `clk`, 45.9 ps with `axi_clk` |
+| Port-register insertion | 55.6 ps | +16.3 ps at SS, -17.2 ps at FF (`clk`) |
+| Port skew | 55.6 ps on `clk` (limit file) | partition 20.6 ps (`clk`; 33.5 ps in shift), top 9.7 ps (`clk`), 8.2 ps (`axi_clk`), 22.7 ps (`tck`) |
+| Static IR, partition share | 0.4% | 0.210% VDD, 0.232% VSS at 16.42 mW (the workload's full-rate loop) |
+| Static IR, top share | 2.0% | 0.629% VDD, 0.612% VSS at 134.46 mW (bumps as sources) |
+| Static IR at 1.25 times peak power, stacked | 3% per rail | VDD 1.048%, VSS 1.054% (`make ir-peak`) |
 | Scan shift on the final netlists | every chain | 76 of 76 chains, 0 mismatches |
 | BIST from the TAP on the final netlists | 32 macros within 5,000 cycles | all pass in 689 cycles; injected faults named (macro 22 in partition 5, macro 4 in partition 1) |
 | Column to VRF write | at most 9 cycles | 9 (asserted in every bench run) |
@@ -98,24 +106,26 @@ unless the row says otherwise.
 
 ## Open
 
-- The top's figures do not repeat from one rebuild to the next: `optimize_mirroring`
-  gives different results on the same input (runs/mirroring_determinism.rst). Without
-  it, the top's clock tree stage wrote the same database twice. The step is still in the
-  flow (five calls); taking it out changes both levels and needs a new rebuild and a
-  second one to show that the figures repeat.
-- The top's ECO leaves markers in the router's own report (717 in this run, 724 in the
-  rebuild of `d46e732`). Every one is a shortfall of the clock tree's double-spacing
-  rule on clock nets that the ECO's router rerouted: with the rule taken off, the router
-  reads 0 violations on the same wires in both builds (runs/eco_router_markers.rst). The
-  sign-off's DRC and routing checks pass. The ECO still lets the router reroute clock
-  nets.
-- The top's own cells (18,190) lie well above the specification's estimate of about
+- One `make signoff` from an empty build folder at the release commit has not been run.
+  The two builds that stand in for it began empty at `080dcd7` and were continued at
+  `fe5dd35` from the partition's ECO on (Status above).
+- The partition's ECO still stops once on DRT-1231, at the scan input of an untouched
+  register of slice 3 (`u_slice3/gen_operand[2].operand_a_part_q[8]`), and routes again
+  in the same session. The later passes of that route take no time and it ends at 493
+  markers in the router's own report: 486 are spacing between clock nets and the rails
+  or neighbours, of the kind runs/eco_router_markers.rst explains, and 7 stand on signal
+  nets, one of them a short on M2. The sign-off's `drc`, `lvs` (the GDS traced to the
+  cells' pins) and `routing` checks pass; the seven were not examined further. Why the
+  router finds no access point on that pin in the ECO has not been found.
+- The top's own cells (15,818) lie well above the specification's estimate of about
   12,000, most of them hold buffers on partition inputs.
-- The global router lays the trunk's root net partly on M4, outside the clock layers
-  (runs/top_trunk_route.rst). The cause is not found; skew passes with it.
+- The global router laid the trunk's root net partly on M4, outside the clock layers, in
+  an earlier build (runs/top_trunk_route.rst). The cause is not found, and this build
+  was not examined for it; skew passes.
 - The TAP is placed near the middle of the south strip, not at its west end as the
   plan places it. A placement change exists but is not in this build.
-- The top's own timing model carries no OCV in its checks (doc/integration.rst).
+- The top's own timing model carries no OCV in its checks, and its clock-tree values do
+  not describe the block's clock tree (doc/integration.rst).
 - Three partition mutants survive for stated reasons (runs/mutants.rst), and the
   coverage exclusions for the accumulate loop hold only at LANES = 4.
 - Paths and power through the register file rest on its typical-only view and the
@@ -136,7 +146,9 @@ simulation, flat timing, clock skew, layout targets, four-state run, coverage an
 sign-off, MBIST from the TAP on the final netlists, and last the stacked IR drop at 1.25
 times peak power. The partition's checks run beside the top's flow. It runs each step
 even after a failure and fails at the end if one failed. From an empty build folder on 8
-threads it ran 3 h 45 min (runs/rebuild_ac9b31e.rst).
+threads it ran 3 h 45 min at release 1.0 (runs/rebuild_ac9b31e.rst); at release 1.0.1,
+on 7 threads beside a second build, it ran 3 h 21 min from the partition's ECO on, and
+the stages before took 56 min (runs/rebuild_nomirror.rst).
 
 | Target | Does |
 |---|---|
