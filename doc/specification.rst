@@ -173,7 +173,9 @@ way each macro feeds only the lanes of its own slice, reads two entries per
 column (operands A and B) and writes each part of the result with its own mask.
 The partition never issues a macro write with an all-zero mask, because such a
 write is activity that no operation asks for. The testbench counts one as an
-error.
+error. For the same reason a macro reads only at edges c-1 and c of a command,
+or in MBIST, so an idle partition makes no macro access. The testbench counts
+a read at any other edge as an error.
 
 Forwarding
 ----------

@@ -14,6 +14,7 @@ module fakeregfile_64x64 (
   input  logic [63:0] wmask_in
 );
 
+  import pim_vrf_trace_pkg::read_event;
   import pim_vrf_trace_pkg::write_event;
 
   logic [63:0] memory [64];
@@ -83,6 +84,7 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in] | fault_pattern();
+      read_event(instance_path, {26'd0, raddr_in});
     end
   end
 

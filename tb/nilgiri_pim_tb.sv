@@ -313,6 +313,7 @@ module nilgiri_pim_tb;
   int unsigned      core_rise_edge = 0;
 
   // Expected effects
+  bit               read_edges       [int unsigned];
   expected_write_t  expected_writes  [longint];
   column_track_t    column_tracks    [int];
   expected_output_t expected_outputs [$];
@@ -333,6 +334,7 @@ module nilgiri_pim_tb;
   // Check counts
   int unsigned      commands_taken   = 0;
   int unsigned      writes_matched   = 0;
+  int unsigned      reads_matched    = 0;
   int unsigned      outputs_matched  = 0;
   int unsigned      columns_timed    = 0;
 
@@ -798,6 +800,33 @@ module nilgiri_pim_tb;
   endfunction
 
   // ==========================================================================
+  // VRF read checks
+  // ==========================================================================
+
+  // Outside MBIST a macro reads only at edges c-1 and c of a command. Both
+  // edges are allowed for every command at the pins, taken or not, so that
+  // the check does not rest on the sequencer model.
+  function automatic void check_read(input int unsigned edge_at, input string where,
+                                     input int unsigned addr);
+    int macro;
+
+    if (bist_window) begin
+      return;
+    end
+    if (read_edges.exists(edge_at)) begin
+      reads_matched++;
+      return;
+    end
+    macro = locate_macro(where);
+    if (macro < 0) begin
+      report_error($sformatf("VRF read from an unknown macro path %s", where));
+      return;
+    end
+    report_error($sformatf("VRF read in partition %0d macro %0d at edge %0d (entry %0d), with no command at edge %0d or %0d",
+                           macro / 4, macro % 4, edge_at, addr, edge_at - COLUMN_DELAY, edge_at - COLUMN_DELAY + 1));
+  endfunction
+
+  // ==========================================================================
   // col_out checks
   // ==========================================================================
 
@@ -900,7 +929,22 @@ module nilgiri_pim_tb;
         process_command(edge_now, command_at[edge_now]);
       end
       command_at.delete(edge_now);
+      read_edges[edge_now + COLUMN_DELAY - 1] = 1'b1;
+      read_edges[edge_now + COLUMN_DELAY]     = 1'b1;
     end
+    while (pim_vrf_trace_pkg::read_edge.size() > 0) begin
+      int unsigned read_at;
+      string       read_where;
+      int unsigned read_addr;
+
+      read_at    = pim_vrf_trace_pkg::read_edge.pop_front();
+      read_where = pim_vrf_trace_pkg::read_where.pop_front();
+      read_addr  = pim_vrf_trace_pkg::read_addr.pop_front();
+      if (checks_on) begin
+        check_read(read_at, read_where, read_addr);
+      end
+    end
+    read_edges.delete(edge_now);
     while (pim_vrf_trace_pkg::write_edge.size() > 0) begin
       write_record_t write_record;
 
@@ -2428,8 +2472,8 @@ module nilgiri_pim_tb;
       report_error($sformatf("%0d VRF writes and %0d col_out events still expected at the end",
                              expected_writes.size(), expected_outputs.size()));
     end
-    $display("checked %0d commands, %0d VRF writes, %0d column latencies, %0d col_out events",
-             commands_taken, writes_matched, columns_timed, outputs_matched);
+    $display("checked %0d commands, %0d VRF writes, %0d VRF reads, %0d column latencies, %0d col_out events",
+             commands_taken, writes_matched, reads_matched, columns_timed, outputs_matched);
     $display("FIGURE cycles %0d", clock_edge);
     if (error_count == 0) begin
       $display("BENCH PASS");

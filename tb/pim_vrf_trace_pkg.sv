@@ -1,5 +1,5 @@
 // ============================================================================
-// pim_vrf_trace_pkg.sv  --  VRF write log and macro fault injection
+// pim_vrf_trace_pkg.sv  --  VRF access log and macro fault injection
 // ============================================================================
 
 package pim_vrf_trace_pkg;
@@ -8,7 +8,7 @@ package pim_vrf_trace_pkg;
   string       fault_macro = "";
   int          fault_bit   = 0;
 
-  // The testbench sets this at every falling edge of clk, so that a write
+  // The testbench sets this at every falling edge of clk, so that an access
   // is stamped with the rising edge that performs it.
   int unsigned next_clock_edge = 0;
 
@@ -28,6 +28,17 @@ package pim_vrf_trace_pkg;
     write_where.push_back(where);
     write_addr.push_back(addr);
     write_mask.push_back(mask);
+  endfunction
+
+  // Read log, stamped like the write log
+  int unsigned read_edge  [$];
+  string       read_where [$];
+  int unsigned read_addr  [$];
+
+  function automatic void read_event(input string where, input int unsigned addr);
+    read_edge.push_back(next_clock_edge);
+    read_where.push_back(where);
+    read_addr.push_back(addr);
   endfunction
 
 endpackage
