@@ -222,3 +222,27 @@ the path that the ECO's hold buffers slowed (section 3).
   on this database.
 * The ECO's hold margin of 10 ps put 656 buffers into ``capture`` alone.
   Whether a smaller count would do was not tried.
+
+6 Trunk layers in release 1.0.1
+===============================
+
+The trunk's nets were read again on the final top database of build E of
+release 1.0.1 (``rebuild_nomirror.rst``) with ``scripts/net_layers.tcl``,
+which sums each net's routed segments by layer. The root net lies on M6
+and M5 for all but its pin access, so the M4 detour of section 2.1 does not
+appear in this build. The eight nets with no M6 are the short drops from
+the last trunk stage to the partitions' clock pins::
+
+    CHECK_DB=build/nilgiri_pim/final/final.odb CHECK_NETS='clknet_*trunk*' \
+      openroad -exit -no_init -no_splash -threads 1 scripts/net_layers.tcl
+
+    clknet_trunk_0           CLOCK    M3     0.64  M4     0.10  M5    10.10  M6   269.57
+    clknet_trunk_1           CLOCK    M3     0.36  M4     0.20  M5     2.53  M6   134.59
+    clknet_trunk_8           CLOCK    M3     0.12  M4     0.18  M5     0.46  M6   134.74
+    clknet_trunk_2           CLOCK    M3     0.08  M4     1.18  M5     0.11  M6    66.43
+    clknet_trunk_12          CLOCK    M3     0.07  M4     1.15  M5     0.10  M6    66.24
+    clknet_trunk_3           CLOCK    M3     0.03  M4     0.21  M5     3.57
+    net_layers: 15 nets of build/nilgiri_pim/final/final.odb, lengths in um
+
+The cause of the detour in the earlier build was not found, and a later
+build can still show it. The script is not a step of ``make``.
