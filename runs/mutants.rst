@@ -28,7 +28,9 @@ Caught after the new tests:
   one lane. The special case sweeps all 32 special values through every
   position as column value, VRF multiplicand and VRF addend.
 
-Gate-level simulation was not run with the new empty-mask check.
+Gate-level simulation was not run with the new empty-mask check when these
+tests were written. It ran later as part of every full sign-off, and passed
+in build E of release 1.0.1 (``rebuild_nomirror.rst``).
 
 Release 1.0.1 survivors
 =======================
