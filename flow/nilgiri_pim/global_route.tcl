@@ -20,6 +20,35 @@ file delete $congestion
 # one half on M4 and the other on M6, and the partition clock pins came
 # 19 ps apart at SS.
 set_routing_layers -signal M2-M7 -clock M5-M6
+
+# The partition trunk's nets are built by cts.tcl, not by the tree builder,
+# so they carry no non-default rule and were routed at minimum spacing. In
+# build I of 2222945 a signal net ran 131 um on M6 beside clknet_trunk_8 and
+# gave it 7.8 fF of coupling, so that partitions 4 and 5 saw their clock up
+# to 16.6 ps later at FF after detailed routing than at global routing. Each
+# trunk net gets minimum width and four times the minimum spacing on M5 and
+# M6, twice elsewhere.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set trunk_rule [odb::dbTechNonDefaultRule_create $block TRUNK_NDR]
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set layer [$tech findLayer $name]
+  set rule  [odb::dbTechLayerRule_create $trunk_rule $layer]
+  $rule setWidth [$layer getWidth]
+  set factor [expr {$name in {M5 M6} ? 4 : 2}]
+  $rule setSpacing [expr {$factor * [$layer getSpacing]}]
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[string match clknet_trunk_* [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+if {$trunk_nets != 15} {
+  error "global_route: $trunk_nets trunk nets found, 15 expected"
+}
+puts "global_route: trunk rule on $trunk_nets nets"
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # ----------------------------------------------------------------------------
