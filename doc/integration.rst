@@ -105,13 +105,26 @@ On ``clk`` the top's own registers lie at 484.8 to 495.0 ps at SS and 288.6
 to 297.6 ps at FF, and the registers inside the partitions at 475.1 to
 519.8 ps and 285.6 to 317.2 ps.
 
-The top's timing models also carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` for each clock pin, but their values do not describe
-this tree. In the models of the same build, ``clk`` has a maximum of
-197.4 ps for a rising edge at SS, below every register latency of the table,
-and at FF a minimum of 261.1 ps above its maximum of 123.2 ps. The cause has
-not been traced. A chip clock tree should be balanced to the flat figures
-above, not to the models' clock-tree values.
+The top's timing models also give ``min_clock_tree_path`` and
+``max_clock_tree_path`` for each clock pin. They are the earliest and latest
+insertion delay from the pin to any register of either level, including the
+partitions' own trees as the partition's models give them, without derates,
+port drivers or the source latency of ``axi_clk``, and with ``test_mode``
+free, so that ``clk`` also reaches the ``axi_clk`` registers through the test
+clock mux. ``write_timing_model`` writes only the top's part of the delay to a
+partition's clock pin, so the model session adds the partition's own
+insertion. No build has yet run this model session to its end on final
+databases (run ``rebuild_102``). A prototype of it on the final databases of
+build E of release 1.0.1 gave ``clk`` a minimum of 424.55 ps and a maximum of
+497.68 ps at SS, and 261.10 ps and 308.29 ps at FF, for a rising edge (run
+``top_model``); the other clocks and the TT corner were not recorded there.
+The models that release 1.0.1 hands off were written before this change: their
+clock tree paths hold only the top's part of the delay to a partition's clock
+pin (``clk`` at most 197.4 ps at SS).
+
+The model values lie below the flat figures of the previous table, which
+include the port drivers and 5% OCV. A chip clock tree should be balanced to
+the flat figures.
 
 Resets
 ======
@@ -227,14 +240,19 @@ from them only in name escaping (``handoff`` run).
 
 The models hold scalar setup and hold margins at the input pins, clock to
 output delays as tables over the output load, and the clock insertion delays.
-``write_timing_model`` sets the SDC's derates aside. The top applies its own
-derates to a model's delay arcs but not to its setup and hold checks, so the
-partition's model raises each input's setup and hold margin by what the
-partition's 5% derates (10% on the register file) take from the slack of that
-input's worst path, found with the derates on and off in the same session
-(7 to 15 ps at FF and 12 to 25 ps at SS on the clean rebuild of 32e5055). Its
-delay arcs carry no OCV. The top's model carries no OCV in its checks or its
-delay arcs, and the chip must apply its own. No port driver was set, because the
+``write_timing_model`` sets the SDC's derates aside, and the top applies its
+own derates to a model's delay arcs but not to its setup and hold checks.
+Each level's model session therefore raises every setup and hold margin by
+what that level's derates (5%, 10% on the register file) take from the slack
+of the worst path from the input to the check's clock edge, found with the
+derates on and off in the same session. The partition's margins are raised
+by 10.1 to 15.7 ps at FF, 12.2 to 19.5 ps at TT and 16.0 to 26.8 ps at SS
+(the partition's model sessions of build I, run ``rebuild_102``). The top's
+model reads the partition's raised model and adds 6.3 to 25.7 ps at FF and
+10.2 to 40.7 ps at SS (the prototype of run ``top_model``) on its column,
+command, AXI, scan and JTAG inputs, more on ``scan_en``, whose setup paths reach every scan mux, and under 1 ps on the
+resets, whose bounds ignore the clock latency. Neither model's delay arcs
+carry OCV, and the chip must apply its own. No port driver was set, because the
 clock port's driver would have entered every arc (10 ps at FF in the
 ``handoff`` run). The source latency that the SDC gives ``axi_clk`` does not
 enter the models, since a model written with it at 0 was the same, so the
@@ -244,8 +262,10 @@ the partitions' ``scan_out`` arcs start at the falling clock edge. The port
 budgets that the chip must meet are given in the Nilgiri-PIM Specification,
 section 9.1.
 
-The models are views of the final routed databases of build E of release
-1.0.1, at which both levels are signed off.
+The hand-off views of release 1.0.1, at which both levels are signed off,
+are views of the final routed databases of its build E. Its partition models
+raise their checks in the same way; its top models were written before the top's
+session raised its checks, so their checks carry no OCV.
 
 Register-file view
 ==================

@@ -363,6 +363,67 @@ until global and detailed routing are run.
      - 0 router markers, sign-off drc 0
      - 15,818 own cells, 72.38%
 
+   * - `partition_eco_markers`_
+     - routed partition of build E (b6857dc)
+     - partition
+     - second route with nothing changed; ECO with the clock rule off
+     -
+     -
+     -
+     -
+     - 486 with the rule, 0 without; ECO 0 markers, no DRT-1231
+     -
+   * - `top_model`_
+     - final databases of build E (b6857dc)
+     - top
+     - timing models with raised checks and whole clock tree paths, outside make
+     -
+     -
+     -
+     -
+     -
+     - ``clk`` tree paths 424.55 / 497.68 ps at SS
+   * - `rebuild_102`_ (partition)
+     - 2222945, builds I and J, one make signoff each from empty
+     - partition
+     - synthesis to GDS, views, sign-off: SIGNOFF PASS (28; 29 with --release), equal in both builds
+     - +22.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers, no DRT-1231
+     - 23,960 cells, 3,038 um2
+   * - `rebuild_102`_ (top)
+     - 2222945, same builds
+     - top
+     - routed (hold -13.2 ps at FF), ECO with 4,072 hold buffers, two DRT-1231 stops
+     - +31.5 (capture) after ECO
+     - 0
+     - +5.1 (capture FF) after ECO
+     - 0
+     - 2,601 router markers after ECO
+     - 13,977 own cells before ECO
+   * - `rebuild_102`_ (clock rule off)
+     - routed top of build I, clone of 2222945 with a changed ECO
+     - top
+     - ECO with the clock rule off every routed net
+     - +32.6 (capture)
+     - 0
+     - +4.9 (capture FF)
+     - 0
+     - 1,276 router markers, 1,191 in the south strip
+     - not kept
+   * - `rebuild_102`_ (trunk rule)
+     - routed top of build I from global routing, clone of 2222945 with the trunk rule
+     - top
+     - global and detailed route with a spacing rule on the partition trunk
+     - +65.3 at route
+     - 0
+     - -7.0 (func FF) at route
+     - 0
+     - 0 router markers
+     - partition clock pins within 2.7 ps at FF
+
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
 .. _top_trunk_route: top_trunk_route.rst
@@ -386,3 +447,6 @@ until global and detailed routing are run.
 .. _rebuild_ac9b31e: rebuild_ac9b31e.rst
 .. _mirroring_determinism: mirroring_determinism.rst
 .. _rebuild_nomirror: rebuild_nomirror.rst
+.. _partition_eco_markers: partition_eco_markers.rst
+.. _top_model: top_model.rst
+.. _rebuild_102: rebuild_102.rst

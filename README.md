@@ -59,6 +59,37 @@ everything from the partition's ECO on. The release commit has the flow files of
 `fe5dd35`. One `make signoff` from an empty folder at the release commit has not been
 run.
 
+### Since release 1.0.1
+
+The commits after release 1.0.1 change no RTL, constraint or floorplan:
+
+- The partition's ECO takes the clock tree's non-default rule off every routed net
+  before its detailed route (runs/partition_eco_markers.rst).
+- The macro model logs reads, and the bench counts a VRF read outside MBIST that does
+  not fall at edge c-1 or c of a command as an error (runs/mutants.rst).
+- The top's timing models raise their setup and hold checks by the derates, and their
+  clock tree paths give the whole insertion delay (runs/top_model.rst).
+- `scripts/net_layers.tcl` reads a net's routed length by layer (runs/top_trunk_route.rst).
+- The partition trunk's nets get a spacing rule of their own before global routing.
+  A trial from build I's placed and clocked top routed clean, with the partitions' clock
+  pins within 2.7 ps at FF (runs/rebuild_102.rst); no build from empty has run with it.
+
+Two builds of `2222945`, I and J, each began `make signoff NUM_CORES=7 SIGNOFF_JOBS=4
+SIGNOFF_ARGS=--record` as one command from an empty build folder, side by side
+(runs/rebuild_102.rst). J was stopped after the top's ECO, whose database was the same
+in both; a command meant for J also stopped I's make in the top's GDS step, and I's
+remaining top steps were run by separate make calls. In both the partition routed clean
+and passed:
+
+    SIGNOFF PASS pim_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and `signoff run --release` on build I read `SIGNOFF PASS pim_partition: 29 passed`.
+The top did not: after detailed routing the partition trunk's east half carried up to
+16.6 ps more clock delay at FF than at global routing, from coupling to signal wires
+beside its unruled M6 wires, so the top's ECO put in 4,072 hold buffers, stopped twice
+on DRT-1231 and ended at 2,601 router markers. **No release 1.0.2 was made**; release
+1.0.1 above stays the signed-off state, and its figures below stand.
+
 ### RTL freeze
 
 The RTL was frozen at commit `20285e4`. Two changes followed, each with a failing
@@ -106,28 +137,40 @@ Each figure comes from build E of release 1.0.1 (runs/rebuild_nomirror.rst), bui
 
 ## Open
 
-- One `make signoff` from an empty build folder at the release commit has not been run.
-  The two builds that stand in for it began empty at `080dcd7` and were continued at
-  `fe5dd35` from the partition's ECO on (Status above).
-- The partition's ECO still stops once on DRT-1231, at the scan input of an untouched
-  register of slice 3 (`u_slice3/gen_operand[2].operand_a_part_q[8]`), and routes again
-  in the same session. The later passes of that route take no time and it ends at 493
-  markers in the router's own report: 486 are spacing between clock nets and the rails
-  or neighbours, of the kind runs/eco_router_markers.rst explains, and 7 stand on signal
-  nets, one of them a short on M2. The sign-off's `drc`, `lvs` (the GDS traced to the
-  cells' pins) and `routing` checks pass; the seven were not examined further. Why the
-  router finds no access point on that pin in the ECO has not been found.
-- The top's own cells (15,818) lie well above the specification's estimate of about
-  12,000, most of them hold buffers on partition inputs.
-- The global router laid the trunk's root net partly on M4, outside the clock layers, in
-  an earlier build (runs/top_trunk_route.rst). The cause is not found, and this build
-  was not examined for it; skew passes.
+- **The top at `2222945` is not signed off.** Its partition trunk carries no
+  non-default rule, signal wires run beside it on M6, and after detailed routing the
+  clock reaches partitions 4 to 7 9.0 to 16.6 ps later at FF than at global routing.
+  The ECO's 4,072 hold buffers crowd the south strip, where 1,191 of the markers of a
+  trial ECO lay, and its route ends at 2,601 markers (runs/rebuild_102.rst). The trunk
+  now gets a spacing rule; a trial route with it brought the pins within 2.7 ps and left
+  nine hold misses at FF, but no build of the whole flow has run with it.
+- One `make signoff` from an empty build folder at release 1.0.1's commit has not been
+  run. The two builds that stand in for it began empty at `080dcd7` and were continued
+  at `fe5dd35` from the partition's ECO on (Status above). At `2222945` such a build ran
+  as one command, and its top failed as above.
+- In release 1.0.1 the partition's ECO stops once on DRT-1231, at the scan input of an
+  untouched register of slice 3 (`u_slice3/gen_operand[2].operand_a_part_q[8]`), routes
+  again in the same session and ends at 493 markers in the router's own report: 486 are
+  spacing between clock nets and the rails or neighbours (runs/eco_router_markers.rst),
+  and 7 stand on signal nets, one of them a short on M2. The sign-off's `drc`, `lvs` and
+  `routing` checks pass; the seven were not examined further. From `de9f0ef` on, the
+  partition's ECO takes the clock rule off first, and in builds I and J it routed with
+  no DRT-1231 and 0 markers. The top's ECO stops on DRT-1231 on `u_ucode` register pins
+  at `2222945`, with the clock rule on or off; the cause is not found.
+- The top's own cells (15,818 in release 1.0.1) lie well above the specification's
+  estimate of about 12,000, most of them hold buffers on partition inputs.
+- The global router laid the trunk's root net partly on M4 in an earlier build
+  (runs/top_trunk_route.rst). Builds E and I have it on M5 and M6; the cause of the
+  detour is not found.
 - The TAP is placed near the middle of the south strip, not at its west end as the
-  plan places it. A placement change exists but is not in this build.
-- The top's own timing model carries no OCV in its checks, and its clock-tree values do
-  not describe the block's clock tree (doc/integration.rst).
-- Three partition mutants survive for stated reasons (runs/mutants.rst), and the
-  coverage exclusions for the accumulate loop hold only at LANES = 4.
+  plan places it. No change for it is in the repository.
+- Release 1.0.1's hand-off top timing models carry no OCV in their checks, and their
+  clock-tree values hold only the top's part of the delay to a partition's clock pin.
+  The model script of `d42f6d7` corrects both (runs/top_model.rst), but no build has run
+  it on final databases to its end.
+- Two partition mutants survive at `2222945` for stated reasons, three in release 1.0.1
+  (runs/mutants.rst), and the coverage exclusions for the accumulate loop hold only at
+  LANES = 4.
 - Paths and power through the register file rest on its typical-only view and the
   specification's 1.2 mW per macro, so those figures are estimates.
 
