@@ -176,8 +176,10 @@ within 2.7 ps. One-corner sessions of the trial's route at FF found hold
 below 0 on two ``u_ucode`` scan inputs in ``func`` (-6.5 and -2.1 ps; the
 next +10.8 ps) and on seven ``u_sequencer`` registers in ``capture`` (-16.3
 to -0.4 ps), against 1,811 and more endpoints below the ECO's 10 ps margin in
-build I. The rule is kept (1542fae). The trial's ECO was started on its routed database at 11:45 and had not
-ended when this record was written. No build from an empty folder has run
+build I. The rule is kept (1542fae). The trial's ECO put in 128 hold buffers (278 cells changed, 454 nets
+rerouted). Its route stopped on DRT-1231 in its first attempt, again on a
+``u_ucode`` scan enable (``u_ucode.g_word[30].g_byte[2].byte_value[3]$_DFF_P_/SE``),
+and its second attempt had not ended when this record was written. No build from an empty folder has run
 with the rule.
 
 3 Top sign-off and own steps
@@ -196,7 +198,23 @@ scan shift, top                        76 chains, 18,485 flip-flops, 830 lockup
 MBIST from the TAP, final netlists     all 32 macros pass in 689 cycles; faults
                                        named in u_partition5.u_slice2 and
                                        u_partition1.u_slice0 alone
-flat timing and the later steps          running when this record was written
+flat timing                            FAIL: setup -0.1 ps in ``func`` and
+                                       ``mbist``, -10.6 ps in ``capture`` (SS);
+                                       hold +6.4 ps (``shift``, FF)
+clock skew                             72.3 ps at SS; 52.2 ps at FF on ``clk``,
+                                       64.5 ps with ``axi_clk``
+targets                                pass: partition utilization 54.10%,
+                                       channels 10.37 um, SLVT 24.05% and
+                                       5.88% (1,062 of 18,049 top cells), port
+                                       register insertion -32.9 ps (SS) and
+                                       -27.2 ps (FF) on ``clk``
+four-state run, coverage               pass at both levels
+sign-off of the top, stacked IR        running when this record was written:
+                                       25 checks had passed, among them
+                                       ``slack``, ``routing``, ``lvs``, ``ir``
+                                       and ``gatesim``; ``drc`` and
+                                       ``mutants`` had not ended, and the
+                                       stacked IR step had not begun
 =====================================  ==========================================
 
 
@@ -210,7 +228,11 @@ flat timing and the later steps          running when this record was written
   top's changed timing models (``top_model.rst``) have not been written on a
   final database.
 * The cause of the top ECO's DRT-1231 stops on ``u_ucode`` register pins is
-  not found; they came with the clock rule on and off.
+  not found; they came with the clock rule on and off, and with 128 as with
+  4,072 hold buffers.
+* The sign-off's ``routing`` check passed on build I's top while the
+  router's own report held 2,601 markers; what that check measures was not
+  read further, and ``drc`` had not ended.
 * The own steps that ``make signoff`` runs after the top's flow (scan shift,
   MBIST from the TAP, flat timing, skew, targets, four-state run, coverage,
   stacked IR) ran on a top that did not route clean; section 3 gives their

@@ -71,8 +71,10 @@ The commits after release 1.0.1 change no RTL, constraint or floorplan:
   clock tree paths give the whole insertion delay (runs/top_model.rst).
 - `scripts/net_layers.tcl` reads a net's routed length by layer (runs/top_trunk_route.rst).
 - The partition trunk's nets get a spacing rule of their own before global routing.
-  A trial from build I's placed and clocked top routed clean, with the partitions' clock
-  pins within 2.7 ps at FF (runs/rebuild_102.rst); no build from empty has run with it.
+  A trial from build I's clocked top routed at 0 markers, with the partitions' clock
+  pins within 2.7 ps at FF, and its ECO needed 128 hold buffers, not 4,072; that ECO's
+  route stopped once on DRT-1231 and had not ended when this was written
+  (runs/rebuild_102.rst). No build from empty has run with the rule.
 
 Two builds of `2222945`, I and J, each began `make signoff NUM_CORES=7 SIGNOFF_JOBS=4
 SIGNOFF_ARGS=--record` as one command from an empty build folder, side by side
@@ -156,7 +158,8 @@ Each figure comes from build E of release 1.0.1 (runs/rebuild_nomirror.rst), bui
   `routing` checks pass; the seven were not examined further. From `de9f0ef` on, the
   partition's ECO takes the clock rule off first, and in builds I and J it routed with
   no DRT-1231 and 0 markers. The top's ECO stops on DRT-1231 on `u_ucode` register pins
-  at `2222945`, with the clock rule on or off; the cause is not found.
+  at `2222945`, with the clock rule on or off and with the trunk rule; the cause is not
+  found.
 - The top's own cells (15,818 in release 1.0.1) lie well above the specification's
   estimate of about 12,000, most of them hold buffers on partition inputs.
 - The global router laid the trunk's root net partly on M4 in an earlier build
