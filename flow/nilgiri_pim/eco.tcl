@@ -460,9 +460,27 @@ global_route -end_incremental
 # Detailed route
 # ----------------------------------------------------------------------------
 # The router can stop with DRT-1231 on a pin of an untouched net, whose old
-# wire a new neighbour has left without an access point. The nets of the
-# cells named lose their wires too, and the route starts again.
+# wire a new neighbour has left without an access point. The answer widens
+# with each stop: after the first, the nets of every cell within 3 um of a
+# named cell lose their wires (a wire of a neighbouring net can cover the
+# access point as well as the pin's own); after the second, every signal
+# and clock wire goes and the route starts from the global route's guides,
+# as the first detailed route did. A third stop ends the step with an error.
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 set drc_report build/nilgiri_pim/reports/5_3_eco_drc.rpt
+set dbu        [$block getDbUnitsPerMicron]
+set window     [expr {3 * $dbu}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -480,29 +498,51 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed route failed on attempt $attempt: $message"
   }
   set nets [dict create]
-  foreach {match pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
+  if {$attempt == 1} {
+    set named {}
+    foreach {match pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name for the router's pin $pin"
+      }
+      lappend named $inst
     }
-    if {$inst eq "NULL"} {
-      error "eco: no cell $name for the router's pin $pin"
+    set cells 0
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock]} {
+        continue
+      }
+      set near [$other getBBox]
+      foreach inst $named {
+        set box [$inst getBBox]
+        if {[$near xMax] >= [$box xMin] - $window && [$near xMin] <= [$box xMax] + $window
+            && [$near yMax] >= [$box yMin] - $window && [$near yMin] <= [$box yMax] + $window} {
+          incr cells
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
+          break
+        }
+      }
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+    set count [destroy_wires [dict values $nets]]
+    puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $count more nets of $cells cells within 3 um rerouted"
+  } else {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
     }
+    set count [destroy_wires [dict values $nets]]
+    puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, all $count routed nets rerouted from their guides"
   }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $nets] more nets rerouted"
 }
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
