@@ -478,6 +478,30 @@ proc destroy_wires {nets} {
   return $count
 }
 
+# Clock rules
+# The route leaves nets with a non-default rule (the tree builder's double
+# spacing, and the partition trunk's rule) short of that rule's spacing where
+# they reach their M1 and M2 pins beside the rails, and does not count it;
+# any later route of the same wires reports every such place. The ECO of the
+# trunk-rule trial ended at 731 markers, 708 of them on clock nets, and the
+# router ripped up signal nets around them, 9 of which it left shorted. The
+# rules are taken off before the route, as in the partition's ECO. Their
+# nets keep their routed wires; a net that has lost its wire here, or that
+# the router rips up, is routed without its rule, and the count of the first
+# kind is written to the log.
+set ruled   0
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getWire] eq "NULL"} {
+      incr unwired
+    }
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "eco: rule taken off $ruled nets, $unwired of them without a wire"
+
 set drc_report build/nilgiri_pim/reports/5_3_eco_drc.rpt
 set dbu        [$block getDbUnitsPerMicron]
 set window     [expr {3 * $dbu}]
