@@ -384,190 +384,46 @@ foreach inst $locked {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Wires of changed nets
+# Wires
 # ----------------------------------------------------------------------------
-# Nets whose pins changed or moved lose their wires, so that the router
-# connects them afresh.
+# The global route is brought up to date for the changed nets, and then every
+# signal and clock wire is destroyed, so that the detailed route starts from
+# the guides as the first detailed route did, with the clock rules in force.
+# An incremental route, which kept the wires of untouched nets, failed three
+# ways on this top: it stopped on DRT-1231 at u_ucode.g_word[30].g_byte[2].
+# byte_value[3]/SE in its third pass (untouched net; also with the nets of
+# every cell within 3 um rerouted, and with the clock rules on or off); it
+# reported every place where the first route had left a ruled clock net short
+# of its rule's spacing at pin access (708 of 731 markers); and with the rules
+# taken off it ended at 27 markers, 9 of them shorts on M2 between new and
+# old nets, unchanged over its last passes (runs/rebuild_103.rst). The guides
+# of untouched nets are those of the first route, which ended at 0 markers.
 set touched [changed_nets]
-foreach net $touched {
+puts "eco: [llength $touched] nets changed"
+
+global_route -end_incremental
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco: [llength $touched] nets rerouted"
-
-# Registers, latches and clock gates that abut a new, moved or resized cell
-# in its row lose their wires as well, since the router found no access
-# point on two register pins of untouched nets there (DRT-1231).
-set dbu     [$block getDbUnitsPerMicron]
-set bin     [expr {5 * $dbu}]
-set reach   [expr {round(0.1 * $dbu)}]
-set buckets [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box  [$inst getBBox]
-  set name [$inst getName]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    dict lappend buckets $x $inst
-  }
-  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]
-      || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-set neighbours [dict create]
-foreach inst $changed {
-  set box  [$inst getBBox]
-  set xlo  [expr {[$box xMin] - $reach}]
-  set xhi  [expr {[$box xMax] + $reach}]
-  set ylo  [expr {[$box yMin] + 1}]
-  set yhi  [expr {[$box yMax] - 1}]
-  for {set x [expr {$xlo / $bin}]} {$x <= $xhi / $bin} {incr x} {
-    if {![dict exists $buckets $x]} {
-      continue
-    }
-    foreach other [dict get $buckets $x] {
-      set near [$other getBBox]
-      if {[$near xMax] >= $xlo && [$near xMin] <= $xhi && [$near yMax] >= $ylo && [$near yMin] <= $yhi
-          && [regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG)} [[$other getMaster] getName]]} {
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-set nearby 0
-foreach inst [dict values $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr nearby
-      }
-    }
-  }
-}
-puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells beside them, $nearby more nets rerouted"
-
-global_route -end_incremental
+puts "eco: wires of all $rerouted routed nets destroyed"
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router can stop with DRT-1231 on a pin of an untouched net, whose old
-# wire a new neighbour has left without an access point. The answer widens
-# with each stop: after the first, the nets of every cell within 3 um of a
-# named cell lose their wires (a wire of a neighbouring net can cover the
-# access point as well as the pin's own); after the second, every signal
-# and clock wire goes and the route starts from the global route's guides,
-# as the first detailed route did. A third stop ends the step with an error.
-proc destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
-# Clock rules
-# The route leaves nets with a non-default rule (the tree builder's double
-# spacing, and the partition trunk's rule) short of that rule's spacing where
-# they reach their M1 and M2 pins beside the rails, and does not count it;
-# any later route of the same wires reports every such place. The ECO of the
-# trunk-rule trial ended at 731 markers, 708 of them on clock nets, and the
-# router ripped up signal nets around them, 9 of which it left shorted. The
-# rules are taken off before the route, as in the partition's ECO. Their
-# nets keep their routed wires; a net that has lost its wire here, or that
-# the router rips up, is routed without its rule, and the count of the first
-# kind is written to the log.
-set ruled   0
-set unwired 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    if {[$net getWire] eq "NULL"} {
-      incr unwired
-    }
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-puts "eco: rule taken off $ruled nets, $unwired of them without a wire"
-
 set drc_report build/nilgiri_pim/reports/5_3_eco_drc.rpt
-set dbu        [$block getDbUnitsPerMicron]
-set window     [expr {3 * $dbu}]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc           $drc_report \
-      -drc_report_iter_step 10 \
-      -verbose              1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt == 3} {
-    error "eco: detailed route failed on attempt $attempt: $message"
-  }
-  set nets [dict create]
-  if {$attempt == 1} {
-    set named {}
-    foreach {match pin} $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco: no cell $name for the router's pin $pin"
-      }
-      lappend named $inst
-    }
-    set cells 0
-    foreach other [$block getInsts] {
-      if {[[$other getMaster] isBlock]} {
-        continue
-      }
-      set near [$other getBBox]
-      foreach inst $named {
-        set box [$inst getBBox]
-        if {[$near xMax] >= [$box xMin] - $window && [$near xMin] <= [$box xMax] + $window
-            && [$near yMax] >= [$box yMin] - $window && [$near yMin] <= [$box yMax] + $window} {
-          incr cells
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set nets [$net getName] $net
-            }
-          }
-          break
-        }
-      }
-    }
-    set count [destroy_wires [dict values $nets]]
-    puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $count more nets of $cells cells within 3 um rerouted"
-  } else {
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-    set count [destroy_wires [dict values $nets]]
-    puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, all $count routed nets rerouted from their guides"
-  }
-}
+detailed_route \
+  -output_drc           $drc_report \
+  -drc_report_iter_step 10 \
+  -verbose              1
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
