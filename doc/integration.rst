@@ -71,8 +71,8 @@ i = 0 to 10 and rows j = 0 to 2, with VDD where i + j is even and VSS where it
 is odd. That gives 17 VDD and 16 VSS bumps over the block. Each 16 um pad must
 reach the M9 straps under it, since the IR analysis feeds the grid at points
 every 4 um along those straps. With these sources the sign-off's static drop
-on VDD was 0.629% in the top and 0.210% in the partition at the workload's
-power, in build E of release 1.0.1. The chip's drop up to
+on VDD was 0.881% in the top and 0.210% in the partition at the workload's
+power, in build K of release 1.0.2 (run ``rebuild_103``). The chip's drop up to
 the bumps comes on top of these figures.
 
 Clocks
@@ -89,21 +89,21 @@ While ``test_mode`` is 1 the ``axi_clk`` pin is not used.
 
 The clock insertion delay from each clock pin to the registers of both
 levels, as the flat timing check measured it on the routed databases in mode
-``func`` (``make flat-timing`` in build E of release 1.0.1),
+``func`` (``make flat-timing`` in build K of release 1.0.2, run ``rebuild_103``),
 is given in the following table as minimum, mean and maximum over the
 registers. The TT corner is not part of that check.
 
 ===========  =======================  =======================
 Clock        SS (ps)                  FF (ps)
 ===========  =======================  =======================
-``clk``      460.2 / 499.7 / 519.8    277.5 / 300.9 / 317.2
-``axi_clk``  463.9 / 474.8 / 486.1    271.3 / 278.3 / 286.0
-``tck``      168.9 / 171.1 / 179.1    109.3 / 111.0 / 115.5
+``clk``      442.9 / 482.1 / 502.9    266.7 / 290.1 / 306.2
+``axi_clk``  467.1 / 478.1 / 488.4    273.0 / 280.1 / 286.9
+``tck``      169.4 / 171.9 / 179.2    110.1 / 112.0 / 115.9
 ===========  =======================  =======================
 
-On ``clk`` the top's own registers lie at 484.8 to 495.0 ps at SS and 288.6
-to 297.6 ps at FF, and the registers inside the partitions at 475.1 to
-519.8 ps and 285.6 to 317.2 ps.
+On ``clk`` the top's own registers lie at 484.1 to 492.2 ps at SS and 287.7
+to 296.0 ps at FF, and the registers inside the partitions at 457.8 to
+502.9 ps and 274.9 to 306.2 ps (``make clock-skew``, the same build).
 
 The top's timing models also give ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for each clock pin. They are the earliest and latest
@@ -113,12 +113,14 @@ port drivers or the source latency of ``axi_clk``, and with ``test_mode``
 free, so that ``clk`` also reaches the ``axi_clk`` registers through the test
 clock mux. ``write_timing_model`` writes only the top's part of the delay to a
 partition's clock pin, so the model session adds the partition's own
-insertion. No build has yet run this model session to its end on final
-databases (run ``rebuild_102``). A prototype of it on the final databases of
+insertion. In release 1.0.2's models (build K, run ``top_model``, section
+4) the table values of ``clk``'s paths, rise and fall together, lie at 170.62
+to 444.81 ps (minimum) and 483.68 to 552.80 ps (maximum) at SS, and at 105.64
+to 260.29 ps and 112.45 to 310.23 ps at FF; their spread over the table was
+not examined further. A prototype of the session on the final databases of
 build E of release 1.0.1 gave ``clk`` a minimum of 424.55 ps and a maximum of
-497.68 ps at SS, and 261.10 ps and 308.29 ps at FF, for a rising edge (run
-``top_model``); the other clocks and the TT corner were not recorded there.
-The models that release 1.0.1 hands off were written before this change: their
+497.68 ps at SS, and 261.10 ps and 308.29 ps at FF, for a rising edge. The
+models that release 1.0.1 hands off were written before this change: their
 clock tree paths hold only the top's part of the delay to a partition's clock
 pin (``clk`` at most 197.4 ps at SS).
 
@@ -172,7 +174,7 @@ The scan chain description of each level comes with the hand-off views. It
 lists every chain with its scan input and output pins, its flip-flops, lockup
 latches and length, then every element in shift order with its kind and its
 clock branch. The top's description also maps each partition chain to its
-top pins. In the hand-off views of build E of release 1.0.1,
+top pins. In the hand-off views of build K of release 1.0.2,
 a partition chain holds 238 or 239 flip-flops and 3 to 15 lockup latches,
 and a top chain 329 to 332 flip-flops and 22 to 41 latches. Every SDFHx1 inverts from SI to QN, so a chain inverts
 once for each flip-flop.
@@ -247,11 +249,15 @@ what that level's derates (5%, 10% on the register file) take from the slack
 of the worst path from the input to the check's clock edge, found with the
 derates on and off in the same session. The partition's margins are raised
 by 10.1 to 15.7 ps at FF, 12.2 to 19.5 ps at TT and 16.0 to 26.8 ps at SS
-(the partition's model sessions of build I, run ``rebuild_102``). The top's
-model reads the partition's raised model and adds 6.3 to 25.7 ps at FF and
-10.2 to 40.7 ps at SS (the prototype of run ``top_model``) on its column,
-command, AXI, scan and JTAG inputs, more on ``scan_en``, whose setup paths reach every scan mux, and under 1 ps on the
-resets, whose bounds ignore the clock latency. Neither model's delay arcs
+(the partition's model sessions of build K, run ``rebuild_103``). The top's
+model reads the partition's raised model and raises its own 8,812 checks by
+0.45 to 64.41 ps at FF, 0.57 to 76.95 ps at TT and 0.77 to 103.30 ps at SS
+(build K, run ``top_model``, section 4). The largest raises are on
+``scan_en``, whose setup paths reach every scan mux, and the smallest, under
+1 ps, on the resets, whose bounds ignore the clock latency; on its column,
+command, AXI, scan and JTAG inputs the prototype of run ``top_model`` found
+6.3 to 25.7 ps at FF and 10.2 to 40.7 ps at SS, and build K's ranges for
+those inputs alone were not computed. Neither model's delay arcs
 carry OCV, and the chip must apply its own. No port driver was set, because the
 clock port's driver would have entered every arc (10 ps at FF in the
 ``handoff`` run). The source latency that the SDC gives ``axi_clk`` does not
@@ -262,10 +268,11 @@ the partitions' ``scan_out`` arcs start at the falling clock edge. The port
 budgets that the chip must meet are given in the Nilgiri-PIM Specification,
 section 9.1.
 
-The hand-off views of release 1.0.1, at which both levels are signed off,
-are views of the final routed databases of its build E. Its partition models
-raise their checks in the same way; its top models were written before the top's
-session raised its checks, so their checks carry no OCV.
+The hand-off views of release 1.0.2, at which both levels are signed off,
+are views of the final routed databases of its build K (run ``rebuild_103``),
+and both levels' models raise their checks as above. Release 1.0.1's top
+models were written before the top's session raised its checks, so their
+checks carry no OCV.
 
 Register-file view
 ==================

@@ -424,6 +424,37 @@ until global and detailed routing are run.
      - 0 router markers
      - partition clock pins within 2.7 ps at FF
 
+   * - `rebuild_103`_ (ECO trials)
+     - trunk-rule trial's routed top, eco.tcl of a57249e (A) and c9d0554 (B)
+     - top
+     - ECO with incremental route: DRT-1231 in pass 2, nets within 3 um rerouted
+     - +57.0 (B, func)
+     - 0
+     - -3.1 (B, capture FF)
+     -
+     - A 731 markers (708 clock-rule), B 27 (9 shorts)
+     - not kept
+   * - `rebuild_103`_ (partition)
+     - build K, a57249e, from empty
+     - partition
+     - synthesis to GDS, views, sign-off: SIGNOFF PASS (28; 29 with --release)
+     - +22.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers
+     - 23,960 cells, 3,038 um2
+   * - `rebuild_103`_ (top)
+     - build K, stages to the route at a57249e, ECO on at fc495a5
+     - top
+     - ECO with every wire rerouted from the guides, GDS, sign-off: SIGNOFF PASS (29)
+     - +38.4 (capture)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router markers, sign-off drc 0
+     - 14,192 own cells, 72.24%
+
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
 .. _top_trunk_route: top_trunk_route.rst
@@ -450,3 +481,4 @@ until global and detailed routing are run.
 .. _partition_eco_markers: partition_eco_markers.rst
 .. _top_model: top_model.rst
 .. _rebuild_102: rebuild_102.rst
+.. _rebuild_103: rebuild_103.rst

@@ -8,20 +8,20 @@ nilgiri_pim,bench_workload_loop_columns,256
 nilgiri_pim,bench_workload_loop_end_ns,1508.18
 nilgiri_pim,bench_workload_loop_start_ns,370.519
 nilgiri_pim,bench_workload_start_ns,32.775
-nilgiri_pim,cell_area_um2,1804.16
+nilgiri_pim,cell_area_um2,1687.52
 nilgiri_pim,column_lane_cycles,16
 nilgiri_pim,core_area_um2,87319.6
 nilgiri_pim,die_area_um2,88108
 nilgiri_pim,excepted_endpoints,1548
 nilgiri_pim,exceptions,14
-nilgiri_pim,hold_slack_ns,0.009656
+nilgiri_pim,hold_slack_ns,0.006427
 nilgiri_pim,max_delays_ns,1
 nilgiri_pim,period_ns,1.111
-nilgiri_pim,power_mw,134.456
-nilgiri_pim,setup_slack_ns,0.030347
+nilgiri_pim,power_mw,133.922
+nilgiri_pim,setup_slack_ns,0.038401
 nilgiri_pim,synth_cells,6379
 nilgiri_pim,timed_endpoints,31136
-nilgiri_pim,wire_length_um,131374
+nilgiri_pim,wire_length_um,130401
 pim_partition,bench_column_cycles,4
 pim_partition,bench_cycles,1452
 pim_partition,bench_lanes,4
@@ -36,10 +36,10 @@ pim_partition,core_area_um2,7431.6
 pim_partition,die_area_um2,7636.65
 pim_partition,excepted_endpoints,27
 pim_partition,exceptions,10
-pim_partition,hold_slack_ns,0.00998
+pim_partition,hold_slack_ns,0.009959
 pim_partition,period_ns,1.111
-pim_partition,power_mw,16.4185
-pim_partition,setup_slack_ns,0.022572
+pim_partition,power_mw,16.418
+pim_partition,setup_slack_ns,0.022817
 pim_partition,synth_cells,22069
 pim_partition,timed_endpoints,21136
-pim_partition,wire_length_um,133901
+pim_partition,wire_length_um,133879

@@ -9,7 +9,7 @@ the tree (``clk`` at most 197.4 ps at SS, below every register latency, and
 at FF a minimum of 261.1 ps above a maximum of 123.2 ps). This record gives
 the cause of the second, the change made for both, and the prototype run on
 build E's final databases (2 threads, outside make; nothing written into
-build E).
+build E), and the models of release 1.0.2's build K (section 4).
 
 1 Cause of the clock tree values
 ================================
@@ -93,7 +93,21 @@ is unchanged.
 4 Release build
 ===============
 
-No build has run the changed script to its end. ``make handoff``, which
-runs it, follows ``make signoff`` in the builds of 2222945
-(``rebuild_102.rst``), whose top did not pass its sign-off, so it did not
-run there. Release 1.0.1's hand-off models are those of the old script.
+Build K of ``fc495a5`` (``rebuild_103.rst``) wrote the models on its final
+databases: the three model targets were made in build K's folder with
+``make`` on 2 threads after the top's flow, one corner a session, and
+``make handoff`` then found them up to date. Each session raised all 8,812
+check constraints:
+
+======  ====================  ==================================
+Corner  Raise (ps)            ``clk`` clock tree paths (ps)
+======  ====================  ==================================
+FF      0.45 to 64.41         min 105.64 to 260.29, max 112.45 to 310.23
+TT      0.57 to 76.95         min 129.20 to 326.03, max 137.26 to 385.67
+SS      0.77 to 103.30        min 170.62 to 444.81, max 483.68 to 552.80
+======  ====================  ==================================
+
+The ranges include the resets and ``scan_en``; the ranges without them
+were not computed for this build. The clock tree path ranges are those
+that the session's log gives for the rise and fall arcs together. Release
+1.0.2's hand-off models are these.
