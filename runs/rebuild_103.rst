@@ -182,15 +182,42 @@ threads before ``make handoff`` reached them (``top_model.rst``, section 4);
 build K's record in runs/signoff.csv, each with an ``--out`` of its own::
 
     SIGNOFF PASS pim_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    @@TOP_RELEASE@@
+    SIGNOFF PASS nilgiri_pim: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The partition's ran from 14:25 on 2 jobs beside the top's flow, the top's
-from 17:49 on 4 jobs beside build L.
+from 17:49 to 18:53 on 4 jobs beside build L.
 
 3 Build L
 =========
 
-@@BUILD_L_RECORD@@
+Build L ran from 15:20 as one command in an empty folder at ``fc495a5``,
+at ``nice 10`` beside build K. Its partition's make signoff step read::
+
+    SIGNOFF PASS pim_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and its partition rows of runs/signoff.csv equalled build K's line for line.
+At 18:37 these files of build L were compared with build K's:
+
+====================================================  ==============================
+Files                                                 Against build K
+====================================================  ==============================
+partition ``final.odb``, ``final.v``, ``final.def``   equal byte for byte
+partition LEF and SS, TT and FF Liberty               equal byte for byte
+top ``1_synth.v``, ``3_place.odb``, ``4_1_cts.odb``,  equal byte for byte
+``5_1_grt.odb``, ``5_2_route.odb``
+top ``5_3_eco.odb`` and the ECO's stage report        equal byte for byte
+top ``final.odb``, ``final.v``, ``final.def``         equal byte for byte
+top ``final.spef``                                    equal but for its ``*DATE`` line
+top ``final.gds``                                     978 bytes differ; equal in
+                                                      KLayout's ``LayoutDiff``
+====================================================  ==============================
+
+Build L's top scan shift step had begun, and its remaining steps of ``make
+signoff`` (MBIST, flat timing, skew, targets, four-state run, coverage, the
+top's sign-off, stacked IR) and ``make handoff`` had not ended when the
+release commit was made. The GDS bytes that differ were not read one by
+one; the earlier builds' GDS files differed in the date fields of their
+library and structure headers (``rebuild_nomirror.rst``).
 
 4 Not run or open
 =================

@@ -23,7 +23,7 @@ Release 1.0.2 is the commit titled "Release 1.0.2" (tag `v1.0.2`). Both levels a
 read
 
     SIGNOFF PASS pim_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    @@TOP_RELEASE@@
+    SIGNOFF PASS nilgiri_pim: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.0.2 changes no RTL, constraint or floorplan of release 1.0.1 (`b6857dc`, tag
 `v1.0.1`). It changes the flow and the bench:
@@ -61,7 +61,11 @@ differ only in the top's ECO script, which no earlier step reads, so make kept e
 stage before the top's ECO and built the ECO and everything after it at `fc495a5`. The
 release commit has the flow, RTL, constraint and bench files of `fc495a5`. Build L,
 one command from an empty folder at `fc495a5`, started at 15:20 UTC beside build K at a
-lower priority, @@BUILD_L@@. **The figures below come from build K**, and the layout
+lower priority, had at 18:37 UTC built the partition, its sign-off (SIGNOFF PASS, 28) and the top to its
+final database equal to build K's: databases, netlists, DEF, the partition's views and
+the top's ECO database byte for byte, the SPEF but for its date line, the GDS equal in
+KLayout's layout comparison, and the partition's record equal line for line. Its top
+checks after the GDS had not ended at the release commit. **The figures below come from build K**, and the layout
 pictures were drawn from it.
 
 Release 1.0.1 (tag `v1.0.1`, commit titled "Release 1.0.1") was signed off on build E
@@ -89,7 +93,7 @@ stages before the ECO were built at `a57249e`, the top's ECO and everything afte
 | Target | Specification | Measured |
 |---|---|---|
 | SIGNOFF PASS, partition | every check | PASS, 28 checks in `make signoff`; PASS, 29 checks with `--release` |
-| SIGNOFF PASS, top | every check | PASS, 29 checks in `make signoff`; @@TOP_RELEASE_ROW@@ |
+| SIGNOFF PASS, top | every check | PASS, 29 checks in `make signoff`; PASS, 30 checks with `--release` |
 | Partition setup / hold, all modes and corners | >= 0 | +22.8 ps (func, capture and mbist, SS) / +10.0 ps (9.96, FF) |
 | Top setup / hold, all modes and corners | >= 0 | +38.4 ps (capture, SS) / +6.4 ps (FF, `u_partition3/bist_done` to `u_mbist.partition_done_q[3]`) |
 | Flat setup / hold across the hierarchy | >= 0 | +7.0 ps (capture, SS) / +1.2 ps (FF, the same path) |
@@ -117,7 +121,9 @@ stages before the ECO were built at `a57249e`, the top's ECO and everything afte
 
 - One `make signoff` from an empty build folder at the release commit has not ended in
   this repository's record. Build K, from which the figures come, was started again at
-  the top's ECO (Status above). Build L, one command from empty at `fc495a5`, @@BUILD_L_OPEN@@
+  the top's ECO (Status above). Build L, one command from empty at `fc495a5`, had reached
+  build K's final databases unchanged, but its top checks had not ended at the release
+  commit (runs/rebuild_103.rst, section 3).
 - Flat hold across the hierarchy is +1.2 ps at FF, on the path from
   `u_partition3/bist_done` to `u_mbist.partition_done_q[3]` (the top's own sign-off
   reads +6.4 ps on it with the partition's model). It meets the target, but with less
