@@ -130,8 +130,9 @@ Start, done and fail reporting
 
 A run starts only on a rising edge of START seen in IDLE with ``rst_n``
 released. The start synchronizer is not reset, so a START that rose while
-``rst_n`` was low gives no edge after the release, and START must be written
-to 0 and then to 1. A rising edge during a run is ignored.
+``rst_n`` was low gives no edge after the release, except in the window that
+the Nilgiri-PIM Interface, section 6, gives, and START must otherwise be
+written to 0 and then to 1. A rising edge during a run is ignored.
 
 The status that a run reports is listed in the following table.
 
@@ -163,8 +164,8 @@ Reset            Effect on the run
 ``rst_n``        The controller returns to IDLE with BUSY and DONE at 0, and
                  the partitions clear their fail and done bits and their
                  macro enables two edges later. Accesses sent before that are
-                 still performed, so the VRF contents are undefined. No run
-                 starts on the release.
+                 still performed, so the VRF contents are undefined. The
+                 stopped run does not resume on the release.
 ``trst_n``       The TAP resets and START returns to 0, but the run goes on
                  and its result is kept. The TAP's copies of BUSY, DONE and
                  FAIL are cleared while ``trst_n`` is low and follow the

@@ -155,9 +155,12 @@ earliest next command that is accepted                       n+P
 The column must be on ``col_in_data`` in the cycle sampled by edge n+4. It is
 not used by a jump, NOP or WR, and those cycles may carry any value. For an
 enabled WR, ``col_out_valid[p]`` is high for the one cycle sampled at n+9+P
-and ``col_out_data[256p+255:256p]`` holds the entry in that cycle. A disabled
-partition keeps ``col_out_valid[p]`` low and its slice of ``col_out_data`` at its
-last value, which is undefined until the first enabled WR.
+and ``col_out_data[256p+255:256p]`` holds the entry in that cycle. The slice
+of an enabled partition changes only at edges n+9 to n+8+P of a WR, one part
+at each edge. A WR cut off by ``rst_n`` may leave some of its parts there
+without a pulse. A disabled partition keeps ``col_out_valid[p]`` low and its
+slice of ``col_out_data`` at its last value, which is undefined until the
+first enabled WR.
 
 Spacing and hazards
 -------------------
@@ -175,6 +178,9 @@ is sampled 2 or 3 cycles after an accepted command whose operation writes the
 VRF (LD, ADD, MUL, MAD or ACC) with its dst equal to srca. The enable masks play
 no part. The command is executed with the value of the entry before the
 earlier command (specification, section 3.3). At 4 lanes HAZARD is never set.
+
+A command sampled at edge n sets its STATUS bit, counts in DROP_COUNT and
+steps pc at edge n+1.
 
 Microcode
 =========
@@ -247,7 +253,9 @@ can complete in the same cycle. The protection inputs are not used.
 The register is written at the first ``axi_clk`` edge at which both the
 address and the data are held and no write response is pending, and BVALID
 rises at that same edge. When both handshakes take place at edge k, the
-register is written and BVALID rises at edge k+1.
+register is written and BVALID rises at edge k+1. A response is pending up to
+and including the edge of its B handshake, so a write held at that edge is
+written one edge later.
 
 The read address is registered at the edge of the AR handshake, and the
 addressed register is selected from it in the following cycle. When the AR
@@ -284,7 +292,7 @@ Address          Register     Access               Reset           Content
 0x100            CTRL         RW                   0 (axi_rst_n)   [4:0] LOOP_START, [31:5] read 0
 0x104            STATUS       RW1C and RO          0 (rst_n)       see the next table
 0x108            DROP_COUNT   RO, write clears     0 (rst_n)       [15:0] commands dropped during MBIST,
-                                                                   saturating at 0xFFFF
+                                                                   saturating at 0xFFFF, [31:16] read 0
 0x10C            INFO         RO                   constant        [3:0] LANES, [7:4] partitions (8)
 other            none         none                 none            read 0 with SLVERR, write ignored
                                                                    with SLVERR
@@ -368,7 +376,8 @@ through a two-stage synchronizer.
 The 5,000-cycle limit is 5.6 us, which is 278 ``tck`` cycles. A capture of
 MBIST_STATUS made at least 300 ``tck`` cycles after the Update-DR that set
 START therefore shows the result of that run. A set FAIL bit names its macro.
-A run overwrites the VRF, and a passing run leaves every entry at +0.
+A run overwrites the VRF and keeps the scalar registers, and a passing run
+leaves every VRF entry at +0.
 
 Where requests meet
 ===================
@@ -428,11 +437,13 @@ that sample two commands.
    * - START rising while a run is in progress
      - Ignored. The run continues.
    * - START rising while ``rst_n`` is low
-     - Never acted on, also after release. START must be written to 0 and
-       then to 1.
+     - Never acted on, also after release, except that a START that rises in
+       the last ``clk`` cycle before ``rst_n`` rises (two cycles if either
+       changes inside the setup window) may start a run. Otherwise START must
+       be written to 0 and then to 1.
    * - ``rst_n`` falling during a run
      - The run stops, DONE, BUSY and FAIL are cleared and the VRF contents are
-       undefined. No run starts on release.
+       undefined. The stopped run does not resume on release.
    * - Column input and write data in the same cycle
      - Independent.
 
@@ -453,8 +464,10 @@ by each reset are listed in the Nilgiri-PIM Specification, section 6.
      - After release
    * - ``rst_n``
      - low at 2 consecutive ``clk`` edges
-     - Commands are ignored and ``col_out_valid`` is 0. AXI reads of STATUS
-       and DROP_COUNT return 0, and writes to them have no effect.
+     - Commands are ignored, and ``col_out_valid`` pulses no more after the
+       last pulse that the Nilgiri-PIM Specification, section 6, lets take
+       place. STATUS and DROP_COUNT take their reset values and AXI reads
+       show them as that section gives, and writes to them have no effect.
        Commands in flight are abandoned. A command sampled at the 1st ``clk``
        edge after the pin falls is still launched, and the partitions enter
        reset two edges after the top, so that command can be cut off partway.
@@ -465,7 +478,8 @@ by each reset are listed in the Nilgiri-PIM Specification, section 6.
    * - ``axi_rst_n``
      - low at 2 consecutive ``axi_clk`` edges
      - AWREADY, WREADY, ARREADY, BVALID and RVALID are 0. Commands keep
-       executing with LOOP_START 0. A write accepted at the last edge before
+       executing, with LOOP_START 0 from the edge that the Nilgiri-PIM
+       Specification, section 6, gives. A write accepted at the last edge before
        reset may or may not be performed and gets no response. A read whose R
        handshake has not taken place by that edge gets no response.
      - The first access is accepted at the 3rd ``axi_clk`` edge after the pin

@@ -366,14 +366,19 @@ Reset          Clears                                               Keeps
                START                                                ``clk`` domain
 =============  ===================================================  ====================================
 
-Commands in flight when ``rst_n`` acts are abandoned. A VRF write or
-``col_out_valid`` pulse that falls after the partition enters reset does not
-take place, and one that falls earlier does. A command sampled at the 1st edge
-after ``rst_n`` falls is still launched, and the partitions enter reset two
-edges after the top, so that command can be cut off partway. While ``axi_rst_n``
-alone is low, commands keep executing with LOOP_START at 0. While ``rst_n``
-alone is low, AXI reads of STATUS and DROP_COUNT return their reset values. A
-run of MBIST continues through a reset of the TAP alone.
+Commands in flight when ``rst_n`` acts are abandoned. The partitions'
+flip-flops take their reset values at the 3rd ``clk`` edge after the registered
+reset falls. A VRF write at that edge or earlier, and a ``col_out_valid`` pulse
+sampled at that edge or earlier, take place, and later ones do not. A command
+sampled at the 1st edge after ``rst_n`` falls is still launched, and the
+partitions enter reset two edges after the top, so that command can be cut off
+partway. STATUS and DROP_COUNT take their reset values at the edge after the
+``clk`` domain enters reset, and AXI reads show them by the rule of the
+Nilgiri-PIM Interface, section 4.1. While ``axi_rst_n`` alone is low, commands
+keep executing. CTRL takes 0 at the ``axi_clk`` edge after the ``axi_clk``
+domain enters reset, and a command sampled at that edge or later uses
+LOOP_START 0, by the rule of the Nilgiri-PIM Interface, section 3.3. A run of
+MBIST continues through a reset of the TAP alone.
 
 Modes
 =====
@@ -430,14 +435,17 @@ Memory BIST
 
 One March C- controller at the top tests all 32 macros at once. It is started
 from the TAP and only while the ``clk`` domain is out of reset. A request made
-while ``rst_n`` is low is never acted on. The sequence is up(w0), up(r0,w1),
+while ``rst_n`` is low is not acted on, except in the window that the
+Nilgiri-PIM Interface, section 6, gives. The sequence is up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0) over 64 words with an all-0 and
 all-1 background, which is 640 accesses at one per cycle. The run first waits
 16 drain cycles, so that the commands accepted before it have written the VRF.
 It then sends one clear cycle, the 640 accesses and one end cycle, and DONE
-follows after the partition latency. The testbench's ``mbist`` runs measured
-689 to 692 ``clk`` cycles from START to DONE at LANES = 4 and 8, against the
-limit of 5,000.
+follows after the partition latency, at the 667th ``clk`` edge after the update
+of START (668th at the latest, Nilgiri-PIM Memory BIST, section 4), against the
+limit of 5,000. The testbench's ``mbist`` runs measured 689 to 692 ``clk``
+cycles from the update of START until an AXI read of STATUS showed BIST_BUSY
+at 0, at LANES = 4 and 8.
 
 The controller uses the same single-source scheme as the scan chains. After
 the wait it owns the operation bus (``op_bist`` high) and sends each access

@@ -110,7 +110,7 @@ stages before the ECO were built at `a57249e`, the top's ECO and everything afte
 | Static IR, top share | 2.0% | 0.881% VDD, 0.610% VSS at 133.92 mW (bumps as sources) |
 | Static IR at 1.25 times peak power, stacked | 3% per rail | VDD 1.363%, VSS 1.052% (`make ir-peak`) |
 | Scan shift on the final netlists | every chain | 76 of 76 chains, 0 mismatches |
-| BIST from the TAP on the final netlists | 32 macros within 5,000 cycles | all pass in 689 cycles; injected faults named (macro 22 in partition 5, macro 4 in partition 1) |
+| BIST from the TAP on the final netlists | 32 macros within 5,000 cycles | all pass; 689 `clk` cycles from the update of START until an AXI read of STATUS shows BIST_BUSY at 0 (DONE rises at the 667th edge, Nilgiri-PIM Memory BIST, section 4); injected faults named (macro 22 in partition 5, macro 4 in partition 1) |
 | Column to VRF write | at most 9 cycles | 9 (asserted in every bench run) |
 | Throughput | one column per 16/LANES cycles | 4.0 cycles at 4 lanes |
 | Scan chains | at most 400, within 5% | partition 9 of 238 to 239, top 4 of 329 to 332 |
