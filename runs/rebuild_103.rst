@@ -219,12 +219,16 @@ release commit was made. The GDS bytes that differ were not read one by
 one; the earlier builds' GDS files differed in the date fields of their
 library and structure headers (``rebuild_nomirror.rst``).
 
+Build L's folder did not outlast the machine it ran on, and the end of its
+``make signoff`` was not read. Build M, one command from an empty folder at
+the release commit, took its place (``rebuild_0d749a2.rst``).
+
 4 Not run or open
 =================
 
-* One ``make signoff`` from an empty folder at the release commit has not
-  ended in this record (section 3); build K was started again at the top's
-  ECO (section 2).
+* Build K was started again at the top's ECO (section 2), and build L's
+  end was not read (section 3). ``rebuild_0d749a2.rst`` gives one ``make
+  signoff`` from an empty folder at the release commit.
 * The cause of the incremental route's DRT-1231 on an untouched ``u_ucode``
   scan enable was not found. The full route after the ECO avoids it.
 * Flat hold is +1.2 ps at FF on one path from a partition's ``bist_done``

@@ -454,6 +454,16 @@ until global and detailed routing are run.
      - 0
      - 0 router markers, sign-off drc 0
      - 14,192 own cells, 72.24%
+   * - `rebuild_0d749a2`_ (build M)
+     - 0d749a2, one command from an empty folder
+     - partition and top
+     - ``make signoff`` every step passed (28 and 29 checks), ``--release`` PASS (29 and 30), hand-off
+     - +22.8 / +38.4 (capture)
+     - 0
+     - +10.0 / +6.4 (FF)
+     - 0
+     - 0 router markers, sign-off drc 0
+     - record equal to build K's byte for byte
 
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
@@ -482,3 +492,4 @@ until global and detailed routing are run.
 .. _top_model: top_model.rst
 .. _rebuild_102: rebuild_102.rst
 .. _rebuild_103: rebuild_103.rst
+.. _rebuild_0d749a2: rebuild_0d749a2.rst

@@ -17,10 +17,11 @@ map and review table are in `doc/`.
 
 ## Status
 
-Release 1.0.2 is the commit titled "Release 1.0.2" (tag `v1.0.2`). Both levels are
-**signed off** on the databases of build K (runs/rebuild_103.rst): `signoff run
---release`, beside the locked limits and with the recorded figures of runs/signoff.csv,
-read
+Release 1.0.2 is the commit titled "Release 1.0.2" (`0d749a2`, tag `v1.0.2`); the commits
+after it change only documents and run records. Both levels are **signed off** on the
+databases of build K (runs/rebuild_103.rst) and again on those of build M, one command
+from an empty folder at the release commit (below): `signoff run --release`, beside the
+locked limits and with the recorded figures of runs/signoff.csv, read on each
 
     SIGNOFF PASS pim_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS nilgiri_pim: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -54,19 +55,23 @@ Build K ran `make signoff NUM_CORES=7 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record` and 
     SIGNOFF PASS nilgiri_pim: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     make signoff: every step passed
 
-**Build K is not one command from an empty folder.** It began empty at `a57249e`; its
-clone was moved to `c9d0554` before the top's ECO began, and to `fc495a5` during the top's
-ECO, when its make was stopped and started again in the same folder. The three commits
-differ only in the top's ECO script, which no earlier step reads, so make kept every
-stage before the top's ECO and built the ECO and everything after it at `fc495a5`. The
-release commit has the flow, RTL, constraint and bench files of `fc495a5`. Build L,
-one command from an empty folder at `fc495a5`, started at 15:20 UTC beside build K at a
-lower priority, had at 18:37 UTC built the partition, its sign-off (SIGNOFF PASS, 28) and the top to its
-final database equal to build K's: databases, netlists, DEF, the partition's views and
-the top's ECO database byte for byte, the SPEF but for its date line, the GDS equal in
-KLayout's layout comparison, and the partition's record equal line for line. Its top
-checks after the GDS had not ended at the release commit. **The figures below come from build K**, and the layout
-pictures were drawn from it.
+Build K was not one command from an empty folder: it was stopped and started again at
+the top's ECO (runs/rebuild_103.rst). **Build M** ran the same command as one command
+from an empty folder at the release commit itself (`0d749a2`), on a new machine
+(runs/rebuild_0d749a2.rst):
+
+    SIGNOFF PASS pim_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nilgiri_pim: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: every step passed
+
+Its `--record` rewrote runs/signoff.csv to the same bytes as build K's record, and
+`signoff run --release` on build M's databases, against that record, read
+
+    SIGNOFF PASS pim_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nilgiri_pim: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+`make handoff` followed and ended with status 0 (26 views, manifest at `0d749a2` with no
+uncommitted change). `make signoff` took 5 h 18 min.
 
 Release 1.0.1 (tag `v1.0.1`, commit titled "Release 1.0.1") was signed off on build E
 of `fe5dd35` (runs/rebuild_nomirror.rst); its README figures are in that commit.
@@ -86,9 +91,10 @@ at SS, commit `44c8615`).
 
 ### Figures against the specification
 
-Each figure comes from build K (runs/rebuild_103.rst): its partition and the top's
-stages before the ECO were built at `a57249e`, the top's ECO and everything after it at
-`fc495a5`; the release commit carries the flow files of `fc495a5`.
+Each figure comes from build K (runs/rebuild_103.rst), whose flow files are those of the
+release commit `0d749a2`, and build M, one command from empty at `0d749a2`
+(runs/rebuild_0d749a2.rst), gave each of them again: the same record, the same stage
+reports and the same step results. The layout pictures were drawn from build K.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -119,11 +125,6 @@ stages before the ECO were built at `a57249e`, the top's ECO and everything afte
 
 ## Open
 
-- One `make signoff` from an empty build folder at the release commit has not ended in
-  this repository's record. Build K, from which the figures come, was started again at
-  the top's ECO (Status above). Build L, one command from empty at `fc495a5`, had reached
-  build K's final databases unchanged, but its top checks had not ended at the release
-  commit (runs/rebuild_103.rst, section 3).
 - Flat hold across the hierarchy is +1.2 ps at FF, on the path from
   `u_partition3/bist_done` to `u_mbist.partition_done_q[3]` (the top's own sign-off
   reads +6.4 ps on it with the partition's model). It meets the target, but with less
@@ -142,6 +143,10 @@ stages before the ECO were built at `a57249e`, the top's ECO and everything afte
   access; the cause of the detour is not found.
 - Two partition mutants survive for stated reasons (runs/mutants.rst), and the coverage
   exclusions for the accumulate loop hold only at LANES = 4.
+- The comment above the MBIST start request in `rtl/pim_mbist.sv` says that a request
+  raised before `rst_n` is released never starts a run; the Nilgiri-PIM Interface,
+  section 6, gives the last-cycle window in which one can. The comment is left for the
+  next RTL change, since changing the file would rebuild the release.
 - Paths and power through the register file rest on its typical-only view and the
   specification's 1.2 mW per macro, so those figures are estimates.
 
@@ -162,10 +167,9 @@ times peak power. The partition's checks run beside the top's flow. It runs each
 even after a failure and fails at the end if one failed. From an empty build folder on 8
 threads it ran 3 h 45 min at release 1.0 (runs/rebuild_ac9b31e.rst); at release 1.0.1,
 on 7 threads beside a second build, it ran 3 h 21 min from the partition's ECO on, and
-the stages before took 56 min (runs/rebuild_nomirror.rst). At release 1.0.2 build K, on
-7 threads, built the partition, its sign-off and the top's stages to the detailed route
-in about 2 h 10 min, and its second start ran 2 h 27 min from the top's ECO on, beside
-a second build (runs/rebuild_103.rst).
+the stages before took 56 min (runs/rebuild_nomirror.rst). At release 1.0.2 build M
+ran from an empty folder on 7 threads in 5 h 18 min, the partition's flow 79 min
+and the top's 2 h 14 min of it (runs/rebuild_0d749a2.rst).
 
 | Target | Does |
 |---|---|
