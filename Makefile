@@ -18,6 +18,7 @@ include tests/coverage.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include tests/bist/bist.mk
+include tests/faults/faults.mk
 include scripts/checks.mk
 include flow/nilgiri_pim/backend.mk
 
@@ -40,7 +41,7 @@ function:
 	signoff run signoff/pim_partition.toml --only lock,design,bench --out build/signoff/test_partition
 	signoff run signoff/nilgiri_pim.toml --only lock,design,bench --out build/signoff/test_top
 
-test: model-check lane-test function coverage fourstate mutants bench-alt-lanes
+test: model-check lane-test function coverage fourstate mutants bench-alt-lanes faults
 
 clean:
 	rm -rf build/*

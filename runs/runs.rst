@@ -465,6 +465,17 @@ until global and detailed routing are run.
      - 0 router markers, sign-off drc 0
      - record equal to build K's byte for byte
 
+   * - `seeded_faults`_
+     - after fd8b862
+     - top bench
+     - design and bench on copies with one RTL line changed
+     -
+     -
+     -
+     -
+     -
+     - TAP tdo reset value caught in 12 of 12 runs; tdo outside the shift states passes 12 of 12
+
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
 .. _top_trunk_route: top_trunk_route.rst
@@ -493,3 +504,4 @@ until global and detailed routing are run.
 .. _rebuild_102: rebuild_102.rst
 .. _rebuild_103: rebuild_103.rst
 .. _rebuild_0d749a2: rebuild_0d749a2.rst
+.. _seeded_faults: seeded_faults.rst

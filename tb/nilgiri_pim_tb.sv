@@ -191,6 +191,26 @@ module nilgiri_pim_tb;
   );
 
   // ==========================================================================
+  // TDO in TAP reset
+  // ==========================================================================
+
+  // tdo is 0 while trst_n is low (TAP document, "Reset values"). It is judged
+  // as trst_n rises, once the low level has acted. The rise at time 0, from
+  // the unknown start to the first high level, follows no low level and is
+  // not judged.
+  bit trst_n_was_low = 1'b0;
+
+  always @(negedge trst_n) begin
+    trst_n_was_low = 1'b1;
+  end
+
+  always @(posedge trst_n) begin
+    if (trst_n_was_low && tdo !== 1'b0) begin
+      report_error($sformatf("TAP: tdo %b at the end of a trst_n low level, expected 0", tdo));
+    end
+  end
+
+  // ==========================================================================
   // Bus masters
   // ==========================================================================
 

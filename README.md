@@ -18,7 +18,8 @@ map and review table are in `doc/`.
 ## Status
 
 Release 1.0.2 is the commit titled "Release 1.0.2" (`0d749a2`, tag `v1.0.2`); the commits
-after it change only documents and run records. Both levels are **signed off** on the
+after it change documents, run records and the top-level bench, and add `make faults`
+(runs/seeded_faults.rst). None changes RTL, a constraint or the flow. Both levels are **signed off** on the
 databases of build K (runs/rebuild_103.rst) and again on those of build M, one command
 from an empty folder at the release commit (below): `signoff run --release`, beside the
 locked limits and with the recorded figures of runs/signoff.csv, read on each
@@ -149,12 +150,19 @@ reports and the same step results. The layout pictures were drawn from build K.
   next RTL change, since changing the file would rebuild the release.
 - Paths and power through the register file rest on its typical-only view and the
   specification's 1.2 mW per macro, so those figures are estimates.
+- The bench now requires `tdo` at 0 as `trst_n` rises (runs/seeded_faults.rst). The
+  release was signed off with the bench before this check, and gate-level simulation
+  has not run with it.
+- `tdo` held at 1 outside Shift-IR and Shift-DR (`rtl/pim_tap.sv`, line 193) passes all
+  twelve bench runs, because the bench reads `tdo` only while it shifts. The
+  Nilgiri-PIM Interface, section 6, sets TDO to 0 there; no test for it is in the bench.
 
 ## Building and testing
 
 The test command is `make test`: the model check, the lane unit bench, `signoff run
 --only lock,design,bench` at both levels, coverage at both levels, the four-state Icarus
-run, the mutation check at both levels and the bench at the other lane count.
+run, the mutation check at both levels, the bench at the other lane count and the
+seeded RTL faults that the bench must catch (`make faults`).
 `make ci-flow` synthesizes, places and stitches the partition, places the top on the
 placed partition's views, runs the floorplan checks and `signoff run --early` at both
 levels, and synthesizes the partition at the other lane count. `.ci/run` runs both.
@@ -183,6 +191,7 @@ and the top's 2 h 14 min of it (runs/rebuild_0d749a2.rst).
 | `make flat-timing`, `make clock-skew`, `make targets` | flat timing, skew and insertion across the hierarchy, and the targets sign-off does not measure |
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make coverage` | line and branch coverage at both levels |
+| `make faults` | each seeded one-line RTL fault, in a copy of the project, must fail every bench run with its listed error |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC and scan chain descriptions of both levels in `build/handoff/`, with a manifest; fails on a missing or empty view |
 | `make images` | the placement pictures and the routed pictures (cells, partitions with their register files, top supply straps, pins) in `runs/` |
 
