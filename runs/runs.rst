@@ -476,6 +476,17 @@ until global and detailed routing are run.
      -
      - TAP tdo reset value caught in 12 of 12 runs; tdo outside the shift states passes 12 of 12
 
+   * - `rebuild_4030dd1`_ (build N)
+     - 4030dd1, from an empty folder
+     - partition and top
+     - partition SIGNOFF PASS (28); top stopped in its ECO
+     - +22.8 (partition)
+     - 0
+     - +10.0 (partition, FF)
+     - 0
+     - 0 router markers after route at both levels
+     - gatesim with the TAP reset check: partition 24 of 24, top synthesized netlist 12 of 12
+
 .. _lanes_choice: lanes_choice.rst
 .. _top_clock_eco: top_clock_eco.rst
 .. _top_trunk_route: top_trunk_route.rst
@@ -505,3 +516,4 @@ until global and detailed routing are run.
 .. _rebuild_103: rebuild_103.rst
 .. _rebuild_0d749a2: rebuild_0d749a2.rst
 .. _seeded_faults: seeded_faults.rst
+.. _rebuild_4030dd1: rebuild_4030dd1.rst

@@ -40,9 +40,11 @@ so the verdict was not FAIL), the fault with an error text that the bench
 never prints (no run log held it), and an original line that does not match
 the file (line 186 instead of 187).
 
-Gate-level simulation has not yet run with the new check; it is part of
-signoff's gatesim check, which the full sign-off runs on the synthesized and
-final netlists.
+Signoff's gatesim check ran the bench with the new check in build N
+(``rebuild_4030dd1.rst``): it passed on the partition's synthesized and final
+netlists and on the top's synthesized netlist, each run from three random
+starts and from all ones. The top's final netlist was not simulated with it:
+build N was stopped during the top's ECO.
 
 Probe that survives
 ===================

@@ -151,8 +151,11 @@ reports and the same step results. The layout pictures were drawn from build K.
 - Paths and power through the register file rest on its typical-only view and the
   specification's 1.2 mW per macro, so those figures are estimates.
 - The bench now requires `tdo` at 0 as `trst_n` rises (runs/seeded_faults.rst). The
-  release was signed off with the bench before this check, and gate-level simulation
-  has not run with it.
+  release was signed off with the bench before this check. Build N
+  (runs/rebuild_4030dd1.rst) ran signoff's gate-level runs with it on the partition's
+  synthesized and final netlists (SIGNOFF PASS pim_partition, 28 checks) and on the
+  top's synthesized netlist, and all passed. Build N was stopped during the top's ECO,
+  so the top's final netlist has not been simulated with the check.
 - `tdo` held at 1 outside Shift-IR and Shift-DR (`rtl/pim_tap.sv`, line 193) passes all
   twelve bench runs, because the bench reads `tdo` only while it shifts. The
   Nilgiri-PIM Interface, section 6, sets TDO to 0 there; no test for it is in the bench.
